@@ -1,0 +1,570 @@
+.. ==================================================================
+.. specification.rst : JIRD-SFD channel specification
+.. ==================================================================
+
+=====================================
+JIRD-SFD channel specification
+=====================================
+
+1. Design
+=========
+
+JIRD-SFD is one detector channel of a dark-field wafer inspection processor.
+It receives a 128-pixel swath of the sensor as a stream of lines, cuts it into
+32 x 32 tiles that advance 24 pixels in each direction, and removes the
+periodic pattern of the wafer in the spatial-frequency domain. Each tile is
+transformed by rows and then by columns, every bin is multiplied by a learned
+gain, and the tile is transformed back. The residual that remains holds the
+defects. Residual pixels above a noise floor are clustered into defect
+records, which leave on a stream.
+
+The gains come from a peak tracker. It keeps a leaky average of the magnitude
+of every bin over many tiles and notches the bins that stand above the floor
+of their column, which are the diffraction orders of the periodic pattern.
+
+The block also carries the top level's 256-bit capture bus from its south
+edge to its north edge through exactly two register stages.
+
+The channel is one flat level, ``sfd``, with the top module ``sfd_top``. It
+is built in ASAP7 and runs at 1.06 GHz (943 ps) at SS, 0.63 V, 100 C. The
+ports, the stream protocols, the configuration registers and the record
+formats are given in the interface specification (``interface.rst``).
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+The two clocks are listed below.
+
+=========  ======  ========  ===========================================
+Clock      Period  Source    Clocks
+=========  ======  ========  ===========================================
+clk_core   943 ps  south     all logic but the write side of the pixel FIFO
+clk_pix    1.25 ns west      pixel port, FIFO write side, its synchronizers
+=========  ======  ========  ===========================================
+
+The clocks are asynchronous to each other. Setup uncertainty is 30 ps on
+clk_core and 35 ps on clk_pix, hold uncertainty 8 ps on both, with 5% OCV on
+cells and nets.
+
+2.2 Modes
+---------
+
+In ``func`` both clocks run at speed and ``scan_en`` is low. In ``shift``
+both clocks run at 100 MHz (10 ns), ``scan_en`` is high and the resets are
+held inactive. Every port then has a budget of 3.0 ns (30% of the period).
+
+2.3 Resets
+----------
+
+``rst_core_n`` and ``rst_pix_n`` are asynchronous, active-low inputs. Each is
+treated as an asynchronous request: it is synchronized by two plain flops
+(``sfd_reset_sync``) into its own domain and into the other one, so that both
+assertion and release act on clock edges. No flop of the design has an
+asynchronous set or reset, because no ASAP7 scan flop has one. The reset
+synchronizers are kept out of the scan chains.
+
+A reset request closes the ports of its domain first and resets the logic
+behind them one cycle later. ``pixel_ready`` and ``defect_valid`` come
+straight from flops, so neither port changes between clock edges, and a
+receiver outside the block never sees a reset edge on them.
+
+================  =========================================================
+Signal            Derivation
+================  =========================================================
+pix_req (pix)     ``rst_pix_n`` through two clk_pix flops
+core_req (pix)    ``rst_core_n`` through two clk_pix flops
+core_req (core)   ``rst_core_n`` through two clk_core flops
+pix_req (core)    ``rst_pix_n`` through two clk_core flops
+pixel_ready       flop, cleared at every edge where either pix-side request is high
+FIFO write reset  either pix-side request, delayed by one flop
+core reset        core_req (core), delayed by one flop
+defect_valid      flop, forced low at every edge where core_req (core) is high
+================  =========================================================
+
+A beat that is accepted at the edge where ``pixel_ready`` falls is written
+to the FIFO and then discarded by the reset. No beat is accepted while the
+FIFO write side is in reset.
+
+2.4 Core reset alone
+--------------------
+
+A core reset clears the tile pipeline, the record queue, the drop count,
+the stepped thresholds and the configuration, which returns to its reset
+values. The pixel FIFO is emptied on both sides. After release the core runs
+an initialization pass of 256 cycles that writes every tracker average to 0
+and every mask gain to unity (32768). ``pixel_ready`` stays low until the pass
+has finished and the request has reached the pixel domain.
+
+The pixel side keeps a mid-line flag, which is set when a pixel beat without
+``pixel_last`` is accepted and cleared by a beat with ``pixel_last`` or by a
+pixel reset. If the flag is set when ``pixel_ready`` rises after a core reset,
+the pixel beats up to and including the next one with ``pixel_last`` are
+accepted and discarded, and the new swath starts at line 0 with the beat
+after it. Configuration beats are kept during this discard. Without the flag
+the first pixel beat after release is pixel 0 of line 0.
+
+The capture pipe is not reset. ``cap_out_valid`` follows ``cap_in_valid`` two
+cycles later at all times, during a core reset as well.
+
+2.5 Pixel reset alone
+---------------------
+
+A pixel reset keeps the active configuration, the stepped thresholds, the
+learned averages and the mask. It discards every beat in the FIFO and every
+configuration write that is not yet active (section 7.3). It ends the
+current swath: the tile row in progress, whose first tile has started and
+whose last tile has not, is read to its end, and the tiles already in the
+pipeline are completed and reported as usual. After that the line and
+tile-row counts return to 0 and the next swath starts at line 0. ``pixel_ready``
+stays low until then and until the request has been released in both domains.
+A tile row that has not started when the reset arrives is never processed.
+
+2.6 First cycle after release
+-----------------------------
+
+In the first clk_pix cycle in which ``pixel_ready`` is high after either
+reset, a beat offered with ``pixel_valid`` is accepted. It is a configuration
+write or pixel 0 of line 0 (or a discarded beat, section 2.4). In the first
+clk_core cycle after a core reset ends, ``defect_ready`` may be high;
+``defect_valid`` is low until the first record of the new swath is queued.
+
+3. Data flow and schedule
+=========================
+
+3.1 Tiles
+---------
+
+Lines are 128 pixels, sent as 32 beats of four pixels. Tile row ``r`` covers
+lines ``24r`` to ``24r + 31``. Tile column ``c`` (0 to 4) covers pixels
+``24c`` to ``24c + 31`` of those lines. Overlap-save keeps the central 24 x 24
+pixels of each tile, its window, at tile coordinates 4 to 27 in each
+direction. Columns 4 to 123 of the swath are inspected. Tiles are processed
+in order, ``n = 5r + c``.
+
+A tile is valid when its 32 lines are complete in the strip buffer at the
+start of the tile period in which its row transforms begin. Otherwise that
+period runs empty, is marked invalid and the same tile is tried again in
+the next period. An empty period changes no state: it gives no records, no
+tracker update, no mask rewrite and no threshold step.
+
+3.2 Tile period
+---------------
+
+A sequencer owns the tile period of 2,048 cycles, 64 slots of 32 cycles.
+Nothing inside the tile pipeline waits on a handshake. In one period three
+tiles are in flight, and the frames of each engine are listed below. Even
+slots carry forward frames and odd slots inverse frames.
+
+======  ===========================================  =============================================
+Engine  Even slots (forward)                         Odd slots (inverse)
+======  ===========================================  =============================================
+Row     rows 0 to 31 of tile n+1, strip buffer to A  rows of tile n-1, B to the detector
+Column  columns 0 to 31 of tile n, A to the          column c of tile n in slot 2c+3, reorder buffer
+        reorder buffer, masked and tracked           to B (column 31 in slot 1 of the next period)
+======  ===========================================  =============================================
+
+Each engine is busy in every cycle. The settings of a tile are taken when
+its row transforms begin and travel with it, so every unit applies the
+settings of the tile that it is working on.
+
+3.3 Transposes and in-place addressing
+--------------------------------------
+
+Each transpose memory holds exactly one tile, 1,024 complex words. The
+writer of the next tile writes each word to the address that the reader of
+the current tile has just read, a fixed number of cycles later (the lag).
+Each lag must be at least 1 cycle, so that a word is read before it is
+overwritten, and small enough that the next tile's first read of a word
+comes after its write. The two lags add up to the row and column engine
+latencies plus one slot pair and the memory latencies, and the engines'
+frame offsets share them out. The offsets and lags are given in section 9
+from the final pipeline depths and checked by assertions in the RTL in
+every simulation.
+
+3.4 Throughput
+--------------
+
+One tile per 2,048 cycles gives 576 inspected pixels, 0.281 pixels per
+cycle. A tile row of five tiles needs 24 new lines, 3,072 pixels, in 10,240
+cycles, so the input must supply 0.300 pixels per cycle. The strip buffer
+holds 64 lines as a ring, so the input can run up to 8 lines ahead of the
+next tile row. The throughput figure is the number of cycles per valid tile
+in steady state, so an empty period counts against it. It must not exceed
+2,048.
+
+4. Arithmetic
+=============
+
+4.1 Number formats
+------------------
+
+``W`` is ``TRANSFORM_WIDTH``, the transform word in bits per component (14
+to 16, set to 16). Transform samples are complex, with W-bit two's-complement
+components. ``sat(v)`` clamps ``v`` to ``[-2^(W-1), 2^(W-1)-1]`` and ``>>>`` is
+an arithmetic (floor) shift. The input sample of a pixel ``p`` (16-bit
+unsigned) is ``p >> (18 - W)`` as the real part and 0 as the imaginary part,
+which keeps every forward result within ``2^(W-2)`` in magnitude.
+
+4.2 The 32-point transform
+--------------------------
+
+Both engines use one transform, defined by the steps below on a frame of 32
+samples ``a[t]`` in natural order, ``t = 0..31``, where ``t_k`` is bit ``k`` of
+``t``. A frame is forward or inverse.
+
+- A butterfly ``bf(a, b)`` gives ``((a+b+1) >>> 1, (a-b+1) >>> 1)`` for a
+  forward frame and ``(sat(a+b), sat(a-b))`` for an inverse one, per component.
+- A rotation ``rot(p)`` multiplies by ``-j`` in a forward frame,
+  ``(re, im) -> (im, sat(-re))``, and by ``+j`` in an inverse one,
+  ``(re, im) -> (sat(-im), re)``.
+- A twiddle ``tw(p, e)`` uses ``c = round(16384 cos(2 pi e / 32))`` and
+  ``s = -round(16384 sin(2 pi e / 32))``, with ``s`` negated in an inverse
+  frame. Then ``re' = sat((re c - im s + 8192) >>> 14)`` and
+  ``im' = sat((re s + im c + 8192) >>> 14)``.
+
+The steps are:
+
+1. Span 16. For ``t < 16``: ``(a[t], a[t+16]) <- bf(a[t], a[t+16])``.
+2. Span 8. For ``t_3 = 0``: if ``t_4 = 1`` then ``a[t+8] <- rot(a[t+8])``; then
+   ``(a[t], a[t+8]) <- bf(a[t], a[t+8])``.
+3. Twiddle. Every ``a[t] <- tw(a[t], (t mod 8)(t_4 + 2 t_3))``.
+4. Span 4. For ``t_2 = 0``: ``(a[t], a[t+4]) <- bf(a[t], a[t+4])``.
+5. Span 2. For ``t_1 = 0``: if ``t_2 = 1`` then ``a[t+2] <- rot(a[t+2])``; then
+   ``(a[t], a[t+2]) <- bf(a[t], a[t+2])``.
+6. Twiddle. Every ``a[t] <- tw(a[t], 4 t_0 (t_2 + 2 t_1))``.
+7. Span 1. For even ``t``: ``(a[t], a[t+1]) <- bf(a[t], a[t+1])``.
+
+Position ``t`` then holds bin ``bitrev5(t)``, and frames leave in that order.
+A forward frame gives the DFT divided by 32, and an inverse frame the
+unscaled inverse DFT. The values of ``c`` for ``e = 0..8`` are 16384, 16069,
+15137, 13623, 11585, 9102, 6270, 3196 and 0.
+
+4.3 Two-dimensional spectrum
+----------------------------
+
+The row transform of tile row ``i`` gives ``R(i, kc)``. The column transform of
+column ``kc`` over ``i = 0..31`` gives the spectrum ``S(kr, kc)``. The forward
+column frames visit the bins column by column, ``kc = 0..31``, and within a
+column in the order ``kr = bitrev5(t)``, ``t = 0..31``. Each visited bin is
+multiplied by its gain ``G`` (section 4.4) to give
+``Y = sat((S G + 16384) >>> 15)`` per component. A gain of 32768 passes the bin
+unchanged. The inverse column frame takes ``Y(kr, kc)`` in natural order of
+``kr`` and the inverse row frame takes the column results in natural order of
+``kc``. The real part of the inverse row result at window pixel ``(y, x)`` is
+the residual ``res(y, x)``, a W-bit signed value in units of the input sample.
+
+4.4 Gains and the unique bins
+-----------------------------
+
+A real tile has 514 unique bins, since ``S(kr, kc)`` is the conjugate of
+``S(-kr, -kc)`` (indices mod 32). The DC bin (0,0) takes ``DC_GAIN`` and the
+bin (16,16) takes ``NYQ_GAIN`` from the configuration. The other 512 have a
+16-bit gain in the mask memory and a 32-bit average in the tracker memory,
+at the same word address and half. A word holds two fields, ``hi`` (bits
+63:32 of a tracker word, 31:16 of a mask word) and ``lo``. The map below is
+chosen so that the two bins of the positions ``t = 2m`` and ``2m+1`` of any
+column frame always share one word, and a mask read serves two cycles.
+
+For ``kc`` in 17 to 31 the bin is first replaced by its conjugate,
+``(kr, kc) -> ((32 - kr) mod 32, 32 - kc)``. Then, with ``p = kr mod 16`` and
+``base = 0`` for ``kc = 0`` and ``base = 8`` for ``kc = 16``:
+
+===============  ====================  ==================================
+Column kc        Row kr                Address and half
+===============  ====================  ==================================
+1 to 15          any                   ``16 kc + p``, ``hi`` if ``kr >= 16``
+0 or 16          1 to 7                ``base + kr``, ``lo``
+0 or 16          17 to 23              ``base + kr - 16``, ``hi``
+0 or 16          9 to 15               ``base + 16 - kr``, ``hi``
+0 or 16          25 to 31              ``base + 32 - kr``, ``lo``
+0 or 16          8 or 24               ``base``, ``hi``
+0                16                    ``0``, ``lo``
+16               0                     ``8``, ``lo``
+===============  ====================  ==================================
+
+The bins (0,16) and (16,0) are their own conjugates, so they are visited once
+per tile. The others are visited twice: in columns ``kc`` and ``32 - kc``, or
+twice within column 0 or 16.
+
+4.5 Magnitude and leaky average
+-------------------------------
+
+The magnitude of a visited bin, before the mask, is
+``mag = max(|re|, |im|) + (min(|re|, |im|) >> 1)``, with ``|-2^(W-1)| = 2^(W-1)``.
+In a valid tile with ``LEARN`` set, every visit of a tracked bin updates its
+average ``A`` (32 bits unsigned, magnitude times 4096) to
+``A + ((4096 mag - A) >>> LEARN_SHIFT)``. The visits are applied one after the
+other in visit order, so a second visit of the same field in one column sees
+the first one's result. The tracker reads, updates and writes one field
+every cycle and forwards the youngest update in flight to a read of the
+same word, up to and including its write edge, instead of deepening the
+loop.
+
+4.6 Peak rule and mask rewrite
+------------------------------
+
+The column floor of forward frame ``F`` is ``Fl = (sum of A) >> 5`` over the
+tracked visits of that frame, each with its value after the visit. After
+frame ``F`` the words whose last visit of the tile was in that frame are
+rewritten: addresses 0 to 7 after frame 0, 8 to 15 after frame 16, and
+``16(32 - F)`` to ``16(32 - F) + 15`` after frame ``F`` for ``F`` in 17 to 31.
+Each field of such a word gets::
+
+    G = NOTCH_GAIN   if 4 A > Fl * PEAK_RATIO and (A >> 12) > PEAK_MIN
+    G = 32768        otherwise
+
+A rewrite comes after the last use of its word in the tile and before the
+first use in the next, so every gain used in a tile was computed at the end
+of the previous valid tile with ``LEARN`` set, or is the initial unity. The
+mask memory has one port. Gain reads take it in forward frames, one read for
+two cycles, and the rewrites use the free cycles of the following inverse
+slot. Without ``LEARN`` neither the averages nor the mask change.
+
+5. Detector
+===========
+
+5.1 Hits and thresholds
+-----------------------
+
+The detector takes the residual of each valid tile's window in raster
+order. A pixel is a hit when ``|res| > T``, with ``T`` the threshold of the
+tile. Each tile column has its own stepped threshold. A tile uses the
+threshold written for its tile column in its own tile row if there is one
+(section 7), and the stepped threshold otherwise. After the last pixel the
+tile's hit count ``H`` steps the threshold of its column::
+
+    T' = min(2 T, THR_MAX)     if H > HIT_HIGH
+    T' = max(T >> 1, THR_MIN)  if H < HIT_LOW
+    T' = T                     otherwise
+
+Stepping continues from a written threshold. After a core reset every
+stepped threshold is the reset value of ``THRESHOLD``.
+
+5.2 Clustering
+--------------
+
+Hits are clustered 8-connected within the window, in raster order, with a
+table of 16 labels that are not reused within a tile. For a hit at
+``(y, x)`` the labelled hit neighbours ``(y, x-1)``, ``(y-1, x-1)``,
+``(y-1, x)`` and ``(y-1, x+1)`` are looked up through their roots:
+
+- with none, the hit takes the lowest free label, or, with all 16 in use,
+  joins no cluster and sets the tile's overflow flag;
+- with one or more, the hit joins the lowest root among them, and the other
+  roots are merged into it (bounding box, pixel count and peak combined).
+
+A hit that joined no cluster has no label and is not a labelled neighbour.
+At the end of the tile each root gives one defect record, in increasing
+label order, which is the raster order of each cluster's first pixel.
+Clusters end at the window's edge, so a defect across two tiles gives one
+record in each. The status record of the tile follows its defect records.
+
+5.3 Residual readout
+--------------------
+
+With ``DIAG`` set and the tile's column selected in ``DIAG_SELECT``, the
+window's residual is also sent as residual records, two pixels
+``(y, x)`` and ``(y, x+1)`` for even ``x`` in each, in raster order, as the
+pixels arrive and ahead of the tile's defect records.
+
+6. Record queue
+===============
+
+The queue holds 32 records, counted from acceptance until the word is sent.
+A defect or residual record is accepted only while at least two places are
+free, so one place is kept for a status record, which is accepted while one
+place is free. A record that is not accepted is dropped and counted. The
+drop count is cumulative and saturates at 65,535. It is carried by the next
+status record that is accepted and cleared in the same cycle. A dropped
+status record adds one to the count. The pipeline never stalls on the
+queue. Records leave in the order in which they were accepted.
+
+7. Configuration
+================
+
+7.1 Writes in the stream
+------------------------
+
+A beat with ``pixel_cfg`` high is a write of a 32-bit value to a register
+(``interface.rst``, section 4) and holds no pixels. A write is tagged with the
+first tile row whose first line follows it: with ``L`` lines of the swath
+begun before the write, the tag is ``ceil(L / 24)``. A write before line 0 is
+tagged row 0.
+
+7.2 Pending rows
+----------------
+
+The pending writes are held in three row slots, each with a value and a
+written flag for every register. A write for a pending row replaces the
+earlier value of that register in its slot. When tile row ``r`` begins (its
+first tile starts as a valid tile), the slot of row ``r`` is applied to the
+active settings and freed. A write for a fourth row waits at the head of the
+stream until the oldest pending row ``r0`` begins. Such a write comes after
+line ``24 r0 + 48`` has begun, so row ``r0`` already has its 32 lines and the
+wait always ends. While the write waits, the FIFO fills and ``pixel_ready``
+falls.
+
+7.3 Active settings
+-------------------
+
+Each tile takes the active settings when its row transforms begin. A
+written ``THRESHOLD[c]`` applies to the tiles of column ``c`` in its tag row and
+replaces the stepped threshold, which then steps from it. A pixel reset
+discards the pending slots. A core reset returns every register to its reset
+value and discards the pending slots.
+
+8. Memories
+===========
+
+The 20 macros are listed below. Each is used through a wrapper that
+registers every macro input beside the macro and the read data once. A read
+requested in cycle ``t`` returns its data in cycle ``t + 3``. A write requested
+in cycle ``t`` is seen by reads requested in cycle ``t + 1`` or later. A
+register-file read in the same cycle as a write to its word returns the old
+word.
+
+=====================  =====  ==================  ==================  ==================
+Use                    Count  Macro               Wrapper             Ports
+=====================  =====  ==================  ==================  ==================
+Strip buffer           8      fakeram_256x64      sfd_sram_256x64     one read/write
+Transpose A and B      8      fakeregfile_128x64  sfd_rf_128x64       one read, one write
+Tracker averages       2      fakeregfile_128x64  sfd_rf_128x64       one read, one write
+Spectral mask          1      fakeram7_256x32     sfd_sram_256x32     one read/write
+Record queue           1      fakeregfile_32x46   sfd_rf_32x46        one read, one write
+=====================  =====  ==================  ==================  ==================
+
+Strip buffer line ``L`` lies in bank ``L mod 8`` at word ``32 ((L / 8) mod 8) + b``
+for beat ``b``. Its single port is shared by line writes and tile reads. Reads
+take priority and use at most one cycle in four. A line may be written only
+when it does not overwrite a line of the tile row still to be read.
+
+9. Units and pipeline
+=====================
+
+The units are listed below with their main hazard.
+
+=====================  ==================================================  =========================================
+Unit                   Function                                            Main hazard
+=====================  ==================================================  =========================================
+``sfd_pixel_in``       clk_pix port, 16 x 66 asynchronous FIFO, Gray       reset of one side only
+                       pointers, mid-line discard
+``sfd_config``         decodes writes, three pending row slots, active     writes for several rows pending at once
+                       settings
+``sfd_strip_buffer``   line writes into the ring, tile row reads           port conflict, ring overrun
+``sfd_sequencer``      tile period, tile validity, swath end               every offset must hold in steady state
+``sfd_fft32``          the transform of section 4.2, one sample a cycle    100% duty, scaling
+``sfd_row_engine``     row frames, strip read, output reorder to raster    100% duty
+``sfd_column_engine``  column frames, mask multiply, magnitude, reorder    100% duty
+``sfd_transpose``      two instances, four register files each, in place   writer overtaking reader
+``sfd_peak_tracker``   averages, floor, peak rule, mask rewrite            read-modify-write of a field twice
+                                                                           within 1 to 15 cycles
+``sfd_detector``       thresholds, stepping, clustering, residual readout  cluster table overflow
+``sfd_record_queue``   record queue and the defect stream                  backpressure
+``sfd_capture_pipe``   the capture bus's two register stages               fixed latency, placement
+=====================  ==================================================  =========================================
+
+The pipeline depths, frame offsets and in-place lags are set by the RTL and
+listed in section 9.1 once the units are complete.
+
+9.1 Depths and lags
+-------------------
+
+To be filled in from the RTL.
+
+10. Size
+========
+
+The estimate below is built up from registers and arithmetic at a transform
+word of 16 bits per component, taking a 16 x 16 multiplier as about 900 cells
+and a register bit as one cell. The first synthesis replaces it.
+
+==============================  =======
+Unit                            Cells
+==============================  =======
+Row engine                      9,700
+Column engine                   14,100
+Peak tracker                    3,500
+Detector                        6,000
+Pixel input                     2,200
+Strip buffer                    1,900
+Transposes                      1,800
+Configuration, sequencer,       2,600
+queue, resets
+Capture pipe                    550
+Total                           42,350
+==============================  =======
+
+11. Timing
+==========
+
+A register-to-register path at clk_core has 943 ps, less 30 ps of
+uncertainty, 5% derate and about 80 ps of clock-to-output and setup, so
+about 790 ps of logic. Each 16 x 16 multiply takes two stages. Every macro
+input comes from a register beside the macro and every macro output is
+registered before any logic. A bus between units more than about 80 um apart
+gets a register at each end. The capture bus has exactly its two stages and
+nothing else in its path but buffers. Logic is mapped to LVT. SLVT is used
+only on paths that fail in LVT and stays at or below 25% of the cells. RVT
+may be used for hold buffers and power recovery.
+
+12. Floorplan
+=============
+
+The die is a 2:1 rectangle, long edges north and south, sized for 52%
+utilization of the standard cells after scan insertion and the macros. Data
+flows from west to east in four bands, whose edges are set from each band's
+macro and cell area at one common density.
+
+====  ============================================================
+Band  Contents
+====  ============================================================
+1     pixel input and configuration by the west pins, strip buffer
+      with four macros on the south edge and four on the north edge
+2     capture stages (first by the south pins, second by the north
+      pins), row engine and detector between them
+3     transposes A (south) and B (north), column engine
+4     mask and tracker macros, peak tracker, record queue and
+      defect port by the east pins
+====  ============================================================
+
+Each macro stands upright (N, FN, S or FS). The kit's memories have all pins
+on one vertical side, so macros are placed in facing pairs with a logic
+channel between them, flush with the core edge where they meet it. The
+capture pins span about 50 um from 36% of the width, on M5, at the same x on
+both edges. No macro comes within 20 um of the north edge over the base
+capture span and the span 60 um east of it, so that the ECO can move the
+north pins there.
+
+13. Power grid
+==============
+
+VDD and VSS run as M1 and M2 rails, M5 vertical and M6 horizontal straps, and
+M7 vertical straps that are the block's supply pins. Each macro gets M5
+straps over its M4 pins. Static IR drop is held within 3% per rail at SS,
+with 3 mW for each 256x64 macro and 2 mW for each other macro. In the chip
+the block's drop adds to the top level's, so the top's share of the budget
+is what is left after this block's measured drop.
+
+14. Clock tree and scan
+=======================
+
+Each domain has its own tree from its pin, with a skew of at most 80 ps.
+Every register bank with a load enable has a clock gate (the kit's ICG
+cell behind ``sfd_clock_gate``) whose enable includes the domain's reset, so
+that a bank is clocked during reset, and whose test enable is ``scan_en``.
+Synchronizers are ``sfd_sync`` and ``sfd_reset_sync``. Scan flops replace
+plain flops after the floorplan, and 16 chains are stitched by location
+after global placement: 15 on clk_core and chain 15 on clk_pix, each
+balanced within its domain. The reset synchronizers are left out.
+
+15. Verification
+================
+
+The reference model (``model/``) computes every record word of the channel
+from the input stream and the settings, and the self-checking testbench
+(``tb/``) compares the defect stream word for word against it. Records that
+the queue drops are matched against the drop counts of the status records.
+The bench runs are listed in ``tb/README.rst``.
