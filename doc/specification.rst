@@ -215,8 +215,10 @@ Both engines use one transform, defined by the steps below on a frame of 32
 samples ``a[t]`` in natural order, ``t = 0..31``, where ``t_k`` is bit ``k`` of
 ``t``. A frame is forward or inverse.
 
-- A butterfly ``bf(a, b)`` gives ``((a+b+1) >>> 1, (a-b+1) >>> 1)`` for a
-  forward frame and ``(sat(a+b), sat(a-b))`` for an inverse one, per component.
+- A butterfly ``bf(a, b)`` gives ``(sat((a+b+1) >>> 1), sat((a-b+1) >>> 1))``
+  for a forward frame and ``(sat(a+b), sat(a-b))`` for an inverse one, per
+  component. The forward clamp acts only for ``a - b = 2^W - 1``, which pixel
+  input never reaches.
 - A rotation ``rot(p)`` multiplies by ``-j`` in a forward frame,
   ``(re, im) -> (im, sat(-re))``, and by ``+j`` in an inverse one,
   ``(re, im) -> (sat(-im), re)``.
@@ -506,7 +508,8 @@ about 790 ps of logic. Each 16 x 16 multiply takes two stages. Every macro
 input comes from a register beside the macro and every macro output is
 registered before any logic. A bus between units more than about 80 um apart
 gets a register at each end. The capture bus has exactly its two stages and
-nothing else in its path but buffers. Logic is mapped to LVT. SLVT is used
+nothing else in its path but buffers and one inverter ahead of each flop,
+which the kit's scan flops need because they have only an inverted output. Logic is mapped to LVT. SLVT is used
 only on paths that fail in LVT and stays at or below 25% of the cells. RVT
 may be used for hold buffers and power recovery.
 
@@ -555,6 +558,9 @@ Each domain has its own tree from its pin, with a skew of at most 80 ps.
 Every register bank with a load enable has a clock gate (the kit's ICG
 cell behind ``sfd_clock_gate``) whose enable includes the domain's reset, so
 that a bank is clocked during reset, and whose test enable is ``scan_en``.
+Synthesis gates the banks that the RTL leaves with a plain load enable, such
+as the read-data registers of the memory wrappers, with the same cell, and
+scan insertion connects the test enable of those gates to ``scan_en``.
 Synchronizers are ``sfd_sync`` and ``sfd_reset_sync``. Scan flops replace
 plain flops after the floorplan, and 16 chains are stitched by location
 after global placement: 15 on clk_core and chain 15 on clk_pix, each
