@@ -1,0 +1,52 @@
+# ==================================================================
+# tools.mk : the tool behind each step and how it is called
+# ==================================================================
+
+# ------------------------------------------------------------------
+# Versions, which join every stage's stamp
+# ------------------------------------------------------------------
+
+SYNTH_VERSION  := $(shell gatesyn --version 2>/dev/null)
+LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
+TOOL_FILES     := tools/tools.mk tools/pnr_hook.tcl
+
+# ------------------------------------------------------------------
+# Synthesis: gatesyn with tools/synth.tcl
+# ------------------------------------------------------------------
+
+# $(call synthesize,FOLDER)
+synthesize = start=$$(date +%s); \
+             gatesyn tools/synth.tcl $(1) $(TOP) $(THREADS) $(RTL_FILES) > $(1)/synth.log 2>&1 \
+             || { tail -20 $(1)/synth.log; exit 1; }; \
+             echo $$(( $$(date +%s) - start )) > $(1)/synth.seconds
+
+# ------------------------------------------------------------------
+# Layout: laypnr running the OpenROAD Tcl of flow/
+# ------------------------------------------------------------------
+
+# Under --no-guess a constraint that matches nothing, or anything else
+# that laypnr would drop or guess, ends the run with an error. The codes
+# allowed are about the kit's Liberty: the memories' one typical view is
+# read for both corners (STA-1140), some FF cells lack arcs of their SS
+# twins (STA-1122), and reports without a corner take SS (STA-1556).
+LAYOUT_ALLOW := STA-1140,STA-1122,STA-1556
+
+# $(call layout,STAGE,SCRIPT), with its log and seconds in the build folder
+layout = start=$$(date +%s); \
+         SFD_BUILD=$(BUILD) SFD_TOP=$(TOP) SFD_THREADS=$(THREADS) SFD_STAGE=$(1) SFD_HOOK=tools/pnr_hook.tcl \
+         laypnr --no-guess --allow $(LAYOUT_ALLOW) -exit $(2) > $(BUILD)/$(1).log 2>&1 \
+         || { tail -20 $(BUILD)/$(1).log; exit 1; }; \
+         echo $$(( $$(date +%s) - start )) > $(BUILD)/$(1).seconds
+
+# The same for a check that reads a layout given in SFD_LAYOUT
+# $(call layout_check,NAME,SCRIPT,LAYOUT)
+layout_check = ( SFD_BUILD=$(BUILD) SFD_TOP=$(TOP) SFD_THREADS=$(THREADS) SFD_STAGE=$(1) SFD_HOOK=tools/pnr_hook.tcl \
+               SFD_LAYOUT=$(3) laypnr --no-guess -exit $(2) > $(BUILD)/$(1).log 2>&1; \
+               status=$$?; grep -E "^(pass|MISS|info|floorplan check)" $(BUILD)/$(1).log; \
+               if [ $$status -ne 0 ]; then tail -3 $(BUILD)/$(1).log; fi; exit $$status )
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+SIGNOFF := signoff
