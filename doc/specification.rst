@@ -86,7 +86,13 @@ defect_valid      flop, forced low at every edge where core_req (core) is high
 
 A beat that is accepted at the edge where ``pixel_ready`` falls is written
 to the FIFO and then discarded by the reset. No beat is accepted while the
-FIFO write side is in reset.
+FIFO write side is in reset. The write pointer returns to 0 two clk_pix
+edges after the request, and a flush window covering that step is
+synchronized into clk_core, where the read side holds its pointer at 0 until
+the window has closed. Without this, a short pixel reset whose two domain
+resets do not overlap lets the read side see the old write pointer. Each
+reset pulse must last at least two clk_pix periods (2.5 ns), so that both
+domains see it.
 
 2.4 Core reset alone
 --------------------
@@ -144,8 +150,9 @@ pixels of each tile, its window, at tile coordinates 4 to 27 in each
 direction. Columns 4 to 123 of the swath are inspected. Tiles are processed
 in order, ``n = 5r + c``.
 
-A tile is valid when its 32 lines are complete in the strip buffer at the
-start of the tile period in which its row transforms begin. Otherwise that
+A tile is valid when its 32 lines are complete in the strip buffer four
+cycles before the start of the tile period in which its row transforms
+begin. Otherwise that
 period runs empty, is marked invalid and the same tile is tried again in
 the next period. An empty period changes no state: it gives no records, no
 tracker update, no mask rewrite and no threshold step.

@@ -1,0 +1,29 @@
+# ==================================================================
+# clocks.sdc : clocks, uncertainty and derates
+# ==================================================================
+
+# ------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_pix  -period $pix_period  [get_ports clk_pix]
+
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -setup 35 [get_clocks clk_pix]
+set_clock_uncertainty -hold  8  [get_clocks {clk_core clk_pix}]
+
+# ------------------------------------------------------------------
+# On-chip variation
+# ------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+set memories [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeregfile_128x64 */fakeregfile_32x46}]
+
+# The memories have a typical view only, so they take twice the derate
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late  1.10 -cell_delay $memories

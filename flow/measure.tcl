@@ -1,0 +1,170 @@
+# ==================================================================
+# measure.tcl : free tracks and band densities of a layout
+# ==================================================================
+
+# Horizontal tracks of one layer inside a box that no supply wire, pin
+# or obstruction touches over the box's whole width.
+proc free_tracks {block layer_name x0 y0 x1 y1} {
+  set dbu   [$block getDbUnitsPerMicron]
+  set layer [[$block getTech] findLayer $layer_name]
+  set grid  [$block findTrackGrid $layer]
+  set half  [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+  set left  [expr {round($x0 * $dbu)}]
+  set right [expr {round($x1 * $dbu)}]
+
+  set shapes {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $layer} {
+          lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $layer} {
+          lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set transform [odb::dbTransform]
+    $transform setOrient [$inst getOrient]
+    $transform setOffset [$inst getLocation]
+    foreach obstruction [[$inst getMaster] getObstructions] {
+      if {[$obstruction getTechLayer] eq $layer} {
+        set rect [odb::Rect [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
+        $transform apply $rect
+        lappend shapes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+  }
+  foreach blockage [$block getObstructions] {
+    set box [$blockage getBBox]
+    if {[$box getTechLayer] eq $layer} {
+      lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  set free 0
+  foreach y [$grid getGridY] {
+    if {$y < $y0 * $dbu || $y > $y1 * $dbu} {
+      continue
+    }
+    set blocked 0
+    foreach shape $shapes {
+      lassign $shape sx0 sy0 sx1 sy1
+      if {$sx1 > $left && $sx0 < $right && $sy0 < $y + $half && $sy1 > $y - $half} {
+        set blocked 1
+        break
+      }
+    }
+    if {!$blocked} {
+      incr free
+    }
+  }
+  return $free
+}
+
+# Cell area over row area in each band between the recorded band edges.
+# Taps and buffers count, macros do not, as their area has no rows.
+proc band_densities {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set edges {}
+  for {set band 1} {[odb::dbDoubleProperty_find $block band_${band}_x0] ne "NULL"} {incr band} {
+    lappend edges [list [[odb::dbDoubleProperty_find $block band_${band}_x0] getValue] \
+                        [[odb::dbDoubleProperty_find $block band_${band}_x1] getValue]]
+  }
+  if {![llength $edges]} {
+    error "the database records no band edges"
+  }
+
+  set densities {}
+  foreach band $edges {
+    lassign $band x0 x1
+    set left  [expr {$x0 * $dbu}]
+    set right [expr {$x1 * $dbu}]
+    set row_area 0.0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set overlap [expr {min([$box xMax], $right) - max([$box xMin], $left)}]
+      if {$overlap > 0} {
+        set row_area [expr {$row_area + double($overlap) * ([$box yMax] - [$box yMin])}]
+      }
+    }
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || ![$inst isPlaced]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      if {$centre >= $left && $centre < $right} {
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+      }
+    }
+    lappend densities [list $x0 $x1 [expr {$row_area > 0 ? $cell_area / $row_area : 0.0}]]
+  }
+  return $densities
+}
+
+# Macros that are not upright, off the manufacturing grid, outside the
+# core or over another macro
+proc macro_faults {block} {
+  set grid  [[$block getTech] getManufacturingGrid]
+  set core  [$block getCoreArea]
+  set boxes {}
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    set box  [$inst getBBox]
+    lassign [$inst getLocation] x y
+    if {[$inst getOrient] ni {R0 MY R180 MX}} {
+      lappend faults "$name is turned [$inst getOrient]"
+    }
+    if {$x % $grid || $y % $grid} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name leaves the core"
+    }
+    foreach other $boxes {
+      lassign $other other_name x0 y0 x1 y1
+      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+        lappend faults "$name overlaps $other_name"
+      }
+    }
+    lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $faults
+}
+
+# Supply pins of instances that no net reaches
+proc supply_faults {block} {
+  set faults {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend faults "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $faults
+}

@@ -1,0 +1,170 @@
+# ==================================================================
+# settings.tcl : layout settings of the SFD channel, by stage
+# ==================================================================
+
+# ------------------------------------------------------------------
+# Run
+# ------------------------------------------------------------------
+
+set build_dir $::env(SFD_BUILD)
+set top       $::env(SFD_TOP)
+set platform  $::env(FLOW_HOME)/platforms/asap7
+set_thread_count $::env(SFD_THREADS)
+if {[info exists ::env(SFD_HOOK)] && $::env(SFD_HOOK) ne ""} {
+  source $::env(SFD_HOOK)
+}
+
+# Name patterns take brackets literally, and * as the only wildcard. The
+# database keeps a backslash before each bracket of an instance name.
+proc name_matches {pattern name} {
+  return [string match [string map {[ \\[ ] \\]} $pattern] [string map {\\ {}} $name]]
+}
+
+# ------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------
+
+set tech_lef   $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs  [lmap vt {L SL R} { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set memories   {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x46}
+set macro_lefs [lmap memory $memories { string cat $platform/lef/$memory.lef }]
+
+# Liberty of one corner: LVT, SLVT and RVT cells, then the memories,
+# whose single typical view serves every corner.
+proc corner_libraries {corner} {
+  global platform memories
+  set files {}
+  foreach vt {LVT SLVT RVT} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+      lappend files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib*]
+    }
+  }
+  foreach memory $memories {
+    lappend files $platform/lib/NLDM/$memory.lib
+  }
+  return $files
+}
+
+# Cells that repair may not pick. Scan flops and clock gates are placed
+# by scan insertion and the RTL only, and the flops listed have no scan
+# twin. The small x1p and xp cells crowd the pins. Logic stays LVT and
+# SLVT as synthesis mapped it, since repair otherwise trades slack for
+# RVT leakage before the clock tree exists; RVT comes back for hold
+# buffers after the tree.
+set dont_use_cells {DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
+                    *_ASAP7_75t_R}
+
+set rc_file $platform/setRC.tcl
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+set target_utilization 0.52
+set aspect_ratio       2.0
+set row_site           asap7sc7p5t
+set core_margin        1.08
+
+# Bands from west to east, each with the units placed in it
+set bands {
+  {u_pixel_in u_config u_reset u_strip}
+  {u_capture u_row u_detector u_sequencer}
+  {u_transpose_a u_transpose_b u_column}
+  {u_tracker u_queue}
+}
+
+# Macro rows: band (from 1), edge, alignment in the band, and the
+# masters with instance patterns that fill the row in order. A row is
+# laid out in facing pairs with their pins towards a shared logic
+# channel, and the pairs stand back to back.
+set macro_rows {
+  {1 south west   {fakeram_256x64 *}}
+  {1 north west   {fakeram_256x64 *}}
+  {3 south centre {fakeregfile_128x64 u_transpose_a.*}}
+  {3 north centre {fakeregfile_128x64 u_transpose_b.*}}
+  {4 south east   {fakeregfile_128x64 u_tracker.*}}
+  {4 north east   {fakeram7_256x32 * fakeregfile_32x46 *}}
+}
+
+# Logic channel between the pins of a facing pair, by master
+set pin_channel {
+  fakeram_256x64     11.0
+  fakeram7_256x32    12.0
+  fakeregfile_128x64 14.0
+  fakeregfile_32x46  12.0
+}
+
+set macro_halo 2.0
+
+# ------------------------------------------------------------------
+# Capture bus and north keep-out
+# ------------------------------------------------------------------
+
+set capture_start     0.36
+set capture_span      50.0
+set capture_layer     M5
+set eco_shift         60.0
+set north_keepout     20.0
+set capture_depth     5.0
+set free_track_need   257
+set free_track_margin 0.25
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+
+set edge_layer(south) M5
+set edge_layer(north) M5
+set edge_layer(west)  M4
+set edge_layer(east)  M4
+set pin_pitch_tracks  4
+
+# Ports of each side, in order from the low end, and where the group is
+# centred as a share of the edge.
+set pin_groups {
+  {west 0.50 {clk_pix rst_pix_n pixel_valid pixel_cfg pixel_last pixel_data[*] pixel_ready
+              scan_in[15] scan_out[15]}}
+  {east 0.50 {defect_ready defect_valid defect_data[*] scan_en}}
+  {south 0.70 {clk_core rst_core_n}}
+}
+
+# ------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------
+
+set rail_width     0.018
+set m5_strap       {width 0.12  spacing 0.072 pitch 5.4  offset 0.300}
+set m6_strap       {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
+set m7_strap       {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
+set macro_m5_strap {width 0.12  spacing 0.072 pitch 2.7  offset 1.0}
+
+# V6 cuts at the default pitch stand 34 nm apart, and the deck wants 45
+set m6_m7_cut_pitch {0.078 0.078}
+
+set tap_cell     TAPCELL_ASAP7_75t_L
+set tap_distance 25.0
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+set core_chains 15
+set pix_chain   15
+
+# Synchronizer and reset synchronizer flops stay out of the chains
+set scan_excluded {*sync*.stage[*}
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+set signal_layers M2-M7
+set clock_layers  M4-M7
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+set place_density     0.62
+set place_seed        1
+set band_density_max  0.75
