@@ -481,7 +481,51 @@ listed in section 9.1 once the units are complete.
 9.1 Depths and lags
 -------------------
 
-To be filled in from the RTL.
+The depths below are those of the RTL. Cycles count from the cycle in which
+the sequencer's period start is high, and a transpose access is timed at its
+memory wrapper's request.
+
+==================================================  =======
+Depth                                               Cycles
+==================================================  =======
+Transform core, first input to first output (L)     42
+Strip read request to core input                    6
+Transpose read request to core input                5
+Core output to transpose write request              2
+Gain request to gain (``GAIN_LATENCY``)             5
+==================================================  =======
+
+Row frame ``f`` enters the row core at ``R + 32 f`` and column frame ``f`` the
+column core at ``C + 32 f``, with ``R = 40`` and ``C = 8``. All strip reads of a
+tile then fall between cycles 34 and 2046 of its period, so ``8 <= R <= 41``,
+and the column engine's first read step must not precede the period start,
+so ``C >= 8``. The lags follow from these offsets::
+
+    lag A = (R + L + 2) - (C - 5)       = R - C + L + 7  = 81
+    lag B = (C + 96 + L + 2) - (R + 27) = C - R + L + 71 = 81
+
+Their sum, ``2 L + 64 + 14``, is fixed by the depths, and ``R - C = 32``
+balances them. Step ``p = 32 p_hi + p_lo`` of a reader reads the word that
+writer step ``{p_lo, bitrev5(p_hi)}`` wrote one period earlier, so a word is
+written in time when ``lag < 2048 + 64 p_hi - 63 p_lo - bitrev5(p_hi)``. The
+worst step is ``p_hi = 0, p_lo = 31`` (row 31 of column 0 in A, column 31 of
+row 0 in B), which gives ``lag <= 94``. Both lags lie 13 cycles inside that
+bound and stay legal for any ``L`` up to 55. The transposes assert both
+bounds in every simulation.
+
+Other fixed points of the period are listed below.
+
+==========================================  ==================================
+Event                                       Cycle of the period
+==========================================  ==================================
+Next tile chosen, lines counted             2044 of the previous period
+Row begin applied to the settings           2045 of the previous period
+Descriptors loaded, period start            0
+Tracker visit of column ``c``, position t   ``51 + 64 c + t`` (column 31 ends
+                                            at cycle 18 of the next period)
+First residual pixel, last residual pixel   397, 1915
+Residual pixel ``(y, x)``                   ``397 + 64 y + 2 x``
+==========================================  ==================================
 
 10. Size
 ========
