@@ -171,10 +171,18 @@ module sfd_config
   logic [REGISTERS-1:0] apply_written;
   logic [4:0]           thr_written;
 
+  // Slot code 3 never occurs; it reads as an empty slot
   always_comb begin
-    apply_written = slot_written[apply_slot];
+    apply_written = '0;
     for (int index = 0; index < REGISTERS; index++)
-      apply_value[index] = slot_value[apply_slot][index];
+      apply_value[index] = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (apply_slot == 2'(slot)) begin
+        apply_written = slot_written[slot];
+        for (int index = 0; index < REGISTERS; index++)
+          apply_value[index] = slot_value[slot][index];
+      end
+    end
   end
 
   // A row that begins together with a pixel reset still applies its slot
