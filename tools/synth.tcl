@@ -63,7 +63,7 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # Synthesis
 # ------------------------------------------------------------------
 
-synthesize
+synthesize -stages $out_dir/stages
 
 report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells.txt
