@@ -530,25 +530,50 @@ Residual pixel ``(y, x)``                   ``397 + 64 y + 2 x``
 10. Size
 ========
 
-The estimate below is built up from registers and arithmetic at a transform
-word of 16 bits per component, taking a 16 x 16 multiplier as about 900 cells
-and a register bit as one cell. The first synthesis replaces it.
+The plan's estimate was built up from registers and arithmetic at a
+transform word of 16 bits per component, taking a 16 x 16 multiplier as
+about 900 cells and a register bit as one cell, and came to 42,350 cells.
+The first synthesis of the whole RTL replaced it. Its cell counts at the
+three allowed transform widths are listed below (synthesis at SS with
+registers kept, before scan insertion, run ``synth`` of ``runs/runs.rst``).
 
-==============================  =======
-Unit                            Cells
-==============================  =======
-Row engine                      9,700
-Column engine                   14,100
-Peak tracker                    3,500
-Detector                        6,000
-Pixel input                     2,200
-Strip buffer                    1,900
-Transposes                      1,800
-Configuration, sequencer,       2,600
-queue, resets
-Capture pipe                    550
-Total                           42,350
-==============================  =======
+=====  =======  ===================
+W      Cells    Row and column
+                engines
+=====  =======  ===================
+14     41,600   17,821
+15     43,143   19,076
+16     44,365   19,992
+=====  =======  ===================
+
+``TRANSFORM_WIDTH`` is set to 16, the width whose count comes nearest the
+required 50,000. The count still lies 11% below it, and the planned size is
+corrected to the measured 44,400 cells. The reason is the arithmetic: the
+general twiddle uses three multipliers instead of four, the second twiddle is
+a constant multiply by shifts and adds, and the delay lines hold alternate
+words inverted, so that each scan flop drives the next without an inverter.
+The engines are 45% of the cells, and 56% with the transposes, against the
+two thirds that the requirement expects. No logic is added to reach a size.
+The counts by unit at W = 16 are below.
+
+=================  =======  =========
+Unit               Cells    Registers
+=================  =======  =========
+Column engine      11,753   3,943
+Row engine         8,239    2,317
+Peak tracker       4,234    1,088
+Detector           3,741    1,354
+Strip buffer       3,241    1,274
+Transpose B        2,402    941
+Transpose A        2,378    941
+Pixel input        2,001    1,224
+Record queue       1,960    981
+Configuration      1,758    933
+Sequencer          1,458    685
+Capture pipe       771      514
+Top and resets     429      11
+Total              44,365   16,206
+=================  =======  =========
 
 11. Timing
 ==========
