@@ -1,0 +1,117 @@
+# ==================================================================
+# checks.mk : the project's own checks and their failing cases
+# ==================================================================
+
+CHECKS        := build/checks
+CHECK_THREADS := 4
+SCAN_CHAINS   ?= $(BUILD)/scan_chains.txt
+
+include tools/sim.mk
+include tools/checks_tools.mk
+
+.PHONY: checks checks-fail check-scan check-scan-fails check-xprop check-xprop-fails \
+        check-skew check-skew-fails check-vt check-vt-fails
+
+checks:      check-scan check-xprop check-skew check-vt
+checks-fail: check-scan-fails check-xprop-fails check-skew-fails check-vt-fails
+
+# $(call expect_failure,CHECK,COMMAND,LOG,PATTERN): the command must
+# fail, and for what was planted, which its log shows by the pattern.
+# A crash or a missing input is not taken for a catch.
+expect_failure = if $(2); then \
+                   echo "the $(1) check passed a bad case"; exit 1; \
+                 elif ! grep -Eq '$(4)' $(3); then \
+                   echo "the $(1) check failed the bad case, but not on what was planted"; exit 1; \
+                 else \
+                   echo "the $(1) check failed the bad case, as it should"; \
+                 fi
+
+# ------------------------------------------------------------------
+# Scan shift through every chain
+# ------------------------------------------------------------------
+
+# LAYOUT=FILE checks another layout, here and in the checks below
+SCAN_LAYOUT := $(or $(LAYOUT),$(BUILD)/placed.odb)
+SCAN_BENCH  := tests/sfd_scan_tb.sv
+CELL_FILES  := $(CHECKS)/cells/cells_liberty.v $(CHECKS)/cells/cells_other.v
+MACRO_FILES := $(wildcard macros/*.v)
+
+$(CELL_FILES) &: scripts/cell_models.tcl tools/sim.mk
+	$(call cell_models,$(CHECKS)/cells,scripts/cell_models.tcl)
+
+# The netlist is written anew from the layout every time and replaces the
+# last one only where it differs, so that the simulation is rebuilt only
+# then.
+$(CHECKS)/scan/netlist.v: $(SCAN_LAYOUT) FORCE
+	@$(call check_layout,export_netlist,scripts/export_netlist.tcl,$(SCAN_LAYOUT),$(CHECKS)/scan/new)
+	@cmp -s $(CHECKS)/scan/new/netlist.v $@ || cp $(CHECKS)/scan/new/netlist.v $@
+
+$(CHECKS)/scan_bad/netlist.v: $(CHECKS)/scan/netlist.v $(SCAN_CHAINS) tests/cases/bad_scan_chain.tcl
+	mkdir -p $(@D)
+	tclsh tests/cases/bad_scan_chain.tcl $(CHECKS)/scan/netlist.v $(SCAN_CHAINS) $@
+
+$(CHECKS)/%/obj/Vsfd_scan_tb: $(CHECKS)/%/netlist.v $(CELL_FILES) $(MACRO_FILES) $(SCAN_BENCH) tools/sim.mk
+	$(call netlist_sim_build,$(CHECKS)/$*,sfd_scan_tb,$(CELL_FILES) $(MACRO_FILES) $(SCAN_BENCH) $<)
+
+check-scan: $(CHECKS)/scan/obj/Vsfd_scan_tb $(SCAN_CHAINS)
+	@$(call netlist_sim_run,$(CHECKS)/scan,sfd_scan_tb,+chains=$(SCAN_CHAINS),$(CHECKS)/scan/shift.log); \
+	status=$$?; grep -E "^(pass|MISS)|scan check:" $(CHECKS)/scan/shift.log; \
+	[ $$status -eq 0 ] && grep -q "^scan check: all 16 chains shift" $(CHECKS)/scan/shift.log
+
+# The bad netlist must fail in the two chains that were broken
+check-scan-fails: $(CHECKS)/scan_bad/obj/Vsfd_scan_tb $(SCAN_CHAINS)
+	@$(call expect_failure,scan,$(call netlist_sim_run,$(CHECKS)/scan_bad,sfd_scan_tb,+chains=$(SCAN_CHAINS),$(CHECKS)/scan_bad/shift.log),$(CHECKS)/scan_bad/shift.log,^MISS  chain 3[^0-9])
+	@grep -E "^MISS|scan check:" $(CHECKS)/scan_bad/shift.log
+	@grep -q "^MISS  chain 9[^0-9]" $(CHECKS)/scan_bad/shift.log && [ $$(grep -c "^pass" $(CHECKS)/scan_bad/shift.log) -eq 14 ] \
+	  || { echo "the scan check did not fail chains 3 and 9 alone"; exit 1; }
+
+# ------------------------------------------------------------------
+# Four-state simulation from power-up
+# ------------------------------------------------------------------
+
+XPROP_BENCH := tests/sfd_xprop_tb.sv
+
+check-xprop: $(RTL_FILES) $(MACRO_FILES) $(XPROP_BENCH)
+	@mkdir -p $(CHECKS)/xprop
+	@$(call xprop_sim,sfd_xprop_tb,$(RTL_FILES) $(MACRO_FILES) $(XPROP_BENCH),$(ICG_MODEL),$(CHECKS)/xprop/sim.log); \
+	status=$$?; grep -E "^(pass|MISS|info)|xprop check:" $(CHECKS)/xprop/sim.log; \
+	[ $$status -eq 0 ] && grep -q "^xprop check: no control output unknown" $(CHECKS)/xprop/sim.log
+
+# A copy of the RTL with a control register left without its reset
+XPROP_FAULT := $(CHECKS)/xprop_fault
+
+check-xprop-fails: $(RTL_FILES) $(MACRO_FILES) $(XPROP_BENCH) tests/cases/xprop_fault.patch
+	@rm -rf $(XPROP_FAULT) && mkdir -p $(XPROP_FAULT)
+	@cp --parents $(RTL_FILES) $(XPROP_FAULT)
+	patch -p1 --no-backup-if-mismatch -d $(XPROP_FAULT) < tests/cases/xprop_fault.patch
+	@$(call expect_failure,xprop,$(call xprop_sim,sfd_xprop_tb,$(addprefix $(XPROP_FAULT)/,$(RTL_FILES)) $(MACRO_FILES) $(XPROP_BENCH),$(ICG_MODEL),$(XPROP_FAULT)/sim.log),$(XPROP_FAULT)/sim.log,^MISS  defect_valid unknown)
+
+# ------------------------------------------------------------------
+# Clock skew after the clock tree
+# ------------------------------------------------------------------
+
+# SPEF=FILE replaces the parasitics that the check would extract or
+# estimate
+SKEW_LAYOUT := $(or $(LAYOUT),$(BUILD)/final.odb)
+
+check-skew: $(SKEW_LAYOUT)
+	@$(call check_layout,check_skew,scripts/check_skew.tcl,$(SKEW_LAYOUT),$(CHECKS)/skew)
+
+# One leaf buffer of the core tree is made far weaker
+check-skew-fails: $(SKEW_LAYOUT)
+	@$(call check_layout,bad_skew,tests/cases/bad_skew.tcl,$(SKEW_LAYOUT),$(CHECKS)/skew_bad)
+	@$(call expect_failure,skew,$(call check_layout,check_bad_skew,scripts/check_skew.tcl,$(CHECKS)/skew_bad/bad_skew.odb,$(CHECKS)/skew_bad),$(CHECKS)/skew_bad/check_bad_skew.log,^MISS  clk_core skew)
+
+# ------------------------------------------------------------------
+# Share of SLVT cells
+# ------------------------------------------------------------------
+
+VT_LAYOUT := $(or $(LAYOUT),$(BUILD)/final.odb)
+
+check-vt: $(VT_LAYOUT)
+	@$(call check_layout,check_vt,scripts/check_vt.tcl,$(VT_LAYOUT),$(CHECKS)/vt)
+
+# LVT cells are swapped for their SLVT twins until the share is 30%
+check-vt-fails: $(VT_LAYOUT)
+	@$(call check_layout,bad_vt,tests/cases/bad_vt.tcl,$(VT_LAYOUT),$(CHECKS)/vt_bad)
+	@$(call expect_failure,Vt,$(call check_layout,check_bad_vt,scripts/check_vt.tcl,$(CHECKS)/vt_bad/bad_vt.odb,$(CHECKS)/vt_bad),$(CHECKS)/vt_bad/check_bad_vt.log,^MISS  SLVT)
