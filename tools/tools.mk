@@ -46,6 +46,21 @@ layout_check = ( SFD_BUILD=$(BUILD) SFD_TOP=$(TOP) SFD_THREADS=$(THREADS) SFD_ST
                if [ $$status -ne 0 ]; then tail -3 $(BUILD)/$(1).log; fi; exit $$status )
 
 # ------------------------------------------------------------------
+# GDS merge (KLayout) and picture (OpenROAD, which draws offscreen)
+# ------------------------------------------------------------------
+
+# $(call merge_gds,DEF,INPUTS,GDS)
+merge_gds = start=$$(date +%s); \
+            klayout -zz -r flow/gds_merge.py -rd design=$(1) -rd inputs=$(2) -rd out=$(3) > $(BUILD)/gds.log 2>&1 \
+            || { tail -20 $(BUILD)/gds.log; exit 1; }; \
+            echo $$(( $$(date +%s) - start )) > $(BUILD)/gds.seconds
+
+# $(call picture,SCRIPT,PNG)
+picture = SFD_BUILD=$(BUILD) SFD_TOP=$(TOP) SFD_THREADS=$(THREADS) SFD_PICTURE=$(2) QT_QPA_PLATFORM=offscreen \
+          openroad -no_init -exit $(1) > $(BUILD)/picture.log 2>&1 \
+          || { tail -20 $(BUILD)/picture.log; exit 1; }
+
+# ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
 
