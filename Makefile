@@ -1,5 +1,5 @@
 # ==================================================================
-# Makefile : synthesis, floorplan and placement of the SFD channel
+# Makefile : synthesis, layout and hand-off of the SFD channel
 # ==================================================================
 
 DESIGN    := design.json
@@ -14,11 +14,15 @@ SDC_FILES  := $(wildcard constraints/*.sdc)
 FLOW_FILES := flow/settings.tcl flow/measure.tcl $(TOOL_FILES)
 STAMP      := scripts/stamp.sh
 
-.PHONY: synth floorplan place ci-flow early check-floorplan check-floorplan-fails FORCE
+.PHONY: synth floorplan place cts route repair finish ci-flow early check-floorplan check-floorplan-fails FORCE
 
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/scan.odb
 place:     $(BUILD)/placed.odb
+cts:       $(BUILD)/cts.odb
+route:     $(BUILD)/routed.odb
+repair:    $(BUILD)/repaired.odb
+finish:    $(BUILD)/final.gds doc/layout.png
 
 # ------------------------------------------------------------------
 # Synthesis
@@ -63,6 +67,52 @@ $(BUILD)/placed.odb: $(BUILD)/place.stamp
 	$(call layout,place,flow/place.tcl)
 
 # ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+$(BUILD)/cts.stamp: $(BUILD)/placed.odb FORCE
+	@$(STAMP) $@ $(BUILD)/placed.odb flow/cts.tcl flow/report.tcl $(SDC_FILES) $(FLOW_FILES) -- $(LAYOUT_VERSION)
+
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	$(call layout,cts,flow/cts.tcl)
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+$(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
+	@$(STAMP) $@ $(BUILD)/cts.odb flow/route.tcl flow/report.tcl $(SDC_FILES) $(FLOW_FILES) -- $(LAYOUT_VERSION)
+
+$(BUILD)/routed.odb: $(BUILD)/route.stamp
+	$(call layout,route,flow/route.tcl)
+
+# ------------------------------------------------------------------
+# Last repair on the routed database
+# ------------------------------------------------------------------
+
+$(BUILD)/repair.stamp: $(BUILD)/routed.odb FORCE
+	@$(STAMP) $@ $(BUILD)/routed.odb flow/repair.tcl flow/report.tcl $(SDC_FILES) $(FLOW_FILES) -- $(LAYOUT_VERSION)
+
+$(BUILD)/repaired.odb: $(BUILD)/repair.stamp
+	$(call layout,repair,flow/repair.tcl)
+
+# ------------------------------------------------------------------
+# Fill, final views, GDS and picture
+# ------------------------------------------------------------------
+
+$(BUILD)/finish.stamp: $(BUILD)/repaired.odb FORCE
+	@$(STAMP) $@ $(BUILD)/repaired.odb flow/finish.tcl flow/report.tcl $(SDC_FILES) $(FLOW_FILES) -- $(LAYOUT_VERSION)
+
+$(BUILD)/final.odb: $(BUILD)/finish.stamp
+	$(call layout,finish,flow/finish.tcl)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds_merge.py
+	$(call merge_gds,$(BUILD)/final.def,$(BUILD)/final_gds.txt,$@)
+
+doc/layout.png: $(BUILD)/final.odb flow/picture.tcl
+	$(call picture,flow/picture.tcl,$@)
+
+# ------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------
 
@@ -84,3 +134,27 @@ early: $(BUILD)/placed.odb
 	$(SIGNOFF) run signoff/sfd.toml --early $(BUILD)/placed.def --out build/signoff/sfd.early -j 4
 
 FORCE:
+
+# ------------------------------------------------------------------
+# Equivalence of the placed netlist, and the landing checks
+# ------------------------------------------------------------------
+
+include tools/equiv.mk
+
+$(BUILD)/equiv/netlist.v: $(BUILD)/placed.odb scripts/export_netlist.tcl
+	@$(call export_netlist,$(BUILD)/placed.odb,$@)
+
+.PHONY: equiv ci
+equiv: $(BUILD)/equiv/netlist.v
+	@$(call equivalence,$(BUILD)/equiv/netlist.v,$(BUILD)/stages,$(BUILD)/equiv/run)
+
+ci:
+	scripts/ci.sh
+
+# ------------------------------------------------------------------
+# The project's own checks, the ECO revision and the hand-off views
+# ------------------------------------------------------------------
+
+include checks.mk
+include eco.mk
+include views.mk

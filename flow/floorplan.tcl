@@ -187,7 +187,7 @@ set halo $macro_halo
 # Width of a macro row: the macros, a channel inside each pair, and a
 # halo at each end. Pairs stand back to back with no rows between them.
 proc row_width {members} {
-  global block pin_channel halo
+  global block pin_channel halo macro_gap
   set width [expr {2.0 * $halo}]
   set index 0
   foreach name $members {
@@ -195,6 +195,8 @@ proc row_width {members} {
     set width [expr {$width + [um [$master getWidth]]}]
     if {$index % 2 == 0 && $index + 1 < [llength $members]} {
       set width [expr {$width + [dict get $pin_channel [$master getName]]}]
+    } elseif {$index + 1 < [llength $members]} {
+      set width [expr {$width + $macro_gap}]
     }
     incr index
   }
@@ -280,6 +282,31 @@ puts [format "floorplan: capture span x %.2f .. %.2f um, north keep-out x %.2f .
 # Macros
 # ------------------------------------------------------------------
 
+# Shift that puts a macro's signal pins on the tracks of their layer,
+# upwards or downwards. The kit's memories have every signal pin on one
+# layer and one pitch, so the first pin stands for all, and the rows
+# turn them R0 or MY only, which keeps each pin's height. The router
+# finds no way into a pin between tracks.
+proc pin_track_shift {master y upwards} {
+  global block dbu
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box   [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set grid  [$block findTrackGrid [$box getTechLayer]]
+    set first [lindex [$grid getGridY] 0]
+    set pitch [expr {[lindex [$grid getGridY] 1] - $first}]
+    set pin_y [expr {round($y * $dbu) + ([$box yMin] + [$box yMax]) / 2}]
+    set off   [expr {($pin_y - $first) % $pitch}]
+    if {$off == 0} {
+      return 0.0
+    }
+    return [expr {($upwards ? $pitch - $off : -$off) / double($dbu)}]
+  }
+  error "[$master getName] has no signal pin"
+}
+
 foreach row $row_macros {
   lassign $row band edge align members
   set band_x0 [lindex $band_edges [expr {$band - 1}]]
@@ -323,6 +350,7 @@ foreach row $row_macros {
     } else {
       set y [expr {$core_y1 - $macro_height}]
     }
+    set y [expr {$y + [pin_track_shift $master $y [expr {$edge eq "south"}]]}]
 
     # The first of a pair turns its pins east, the second west
     set paired [expr {$index % 2 == 0 && $index + 1 < [llength $members]}]
@@ -333,6 +361,8 @@ foreach row $row_macros {
     set x [expr {$x + $macro_width}]
     if {$paired} {
       set x [expr {$x + [dict get $pin_channel [$master getName]]}]
+    } else {
+      set x [expr {$x + $macro_gap}]
     }
     incr index
   }

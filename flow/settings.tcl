@@ -28,6 +28,7 @@ set tech_lef   $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs  [lmap vt {L SL R} { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
 set memories   {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x46}
 set macro_lefs [lmap memory $memories { string cat $platform/lef/$memory.lef }]
+set cell_gds   [lmap vt {L SL R} { string cat $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
 
 # Liberty of one corner: LVT, SLVT and RVT cells, then the memories,
 # whose single typical view serves every corner.
@@ -95,6 +96,10 @@ set pin_channel {
 }
 
 set macro_halo 2.0
+
+# Pairs stand back to back this far apart. The memories' supply pins on
+# M4 are wide metal, which needs 72 nm to the next memory's obstruction.
+set macro_gap 0.108
 
 # ------------------------------------------------------------------
 # Capture bus and north keep-out
@@ -168,3 +173,55 @@ set clock_layers  M4-M7
 set place_density     0.62
 set place_seed        1
 set band_density_max  0.75
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# The platform prices clock wires at 51 ohm/um, while the trunks run
+# on M5 at 19, so the estimate takes M5.
+set clock_estimate_layer M5
+set tree_skew            40
+set tree_sink_slew       55
+set memory_clock_buffer  BUFx12f_ASAP7_75t_L
+
+set cts_setup_margin     10
+set cts_hold_margin      2
+
+# RVT buffers and delay cells, freed for hold repair alone
+set hold_cells {BUFx*_ASAP7_75t_R HB*_ASAP7_75t_R}
+
+# ------------------------------------------------------------------
+# Routing and repair on routes
+# ------------------------------------------------------------------
+
+# The platform's share of each layer kept back from the global route
+set route_adjustment   0.25
+
+set route_setup_margin 5
+set route_hold_margin  0
+
+# Detailed routing starts only from a global route within these slacks
+set route_setup_limit  -20
+set route_hold_limit   -10
+set route_time_limit   3600
+
+# Tracks of the layer above kept free on each side of a memory pin column
+set pin_keepout_tracks 2
+
+# ------------------------------------------------------------------
+# Repair on the routed database
+# ------------------------------------------------------------------
+
+set repair_setup_margin 5
+set repair_hold_margin  6
+
+# ------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------
+
+set finish_source      repaired.odb
+# Fillers of every threshold, since a gap takes the implant of its cells
+set fill_cells [concat {*}[lmap vt {L SL R} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+set gds_allow_empty    {fake.*}
+set picture_resolution 0.5
