@@ -221,13 +221,6 @@ package sfd_model_pkg;
       return 1;
     endfunction
 
-    function sfd_settings copy();
-      sfd_settings result;
-      result = new();
-      result.register = register;
-      return result;
-    endfunction
-
     function bit learn();                return register[REG_CONTROL][0];              endfunction
     function bit diag();                 return register[REG_CONTROL][1];              endfunction
     function int learn_shift();          return register[REG_LEARN_SHIFT];             endfunction
@@ -341,7 +334,7 @@ package sfd_model_pkg;
       end
     endfunction
 
-    function bit is_notched(int kr, int kc, sfd_settings settings);
+    function bit is_notched(int kr, int kc);
       int address, half, field;
       field = locate(kr, kc, address, half);
       if (field != FIELD_TRACKED) return 0;
@@ -550,6 +543,7 @@ package sfd_model_pkg;
     bit overflow;
     int defect_count;
     int notched_fields;
+    int residual [WINDOW][WINDOW];
     bit [63:0] words [$];
   endclass
 
@@ -694,6 +688,7 @@ package sfd_model_pkg;
   class sfd_swath;
     bit core_start;
     bit discard_line;
+    int discarded;
     int row_limit;
     bit [15:0] pixel [$];
     sfd_write writes [$];
@@ -702,6 +697,7 @@ package sfd_model_pkg;
     function new(bit core);
       core_start = core;
       discard_line = 0;
+      discarded = 0;
       row_limit = -1;
       next_write = 0;
     endfunction
@@ -815,6 +811,7 @@ package sfd_model_pkg;
         return;
       end
       if (swath.discard_line) begin
+        swath.discarded++;
         if (last) swath.discard_line = 0;
         return;
       end
@@ -903,6 +900,7 @@ package sfd_model_pkg;
       result.overflow = detector.overflow;
       result.defect_count = detector.defects.size();
       result.notched_fields = tracker.notched_fields;
+      foreach (engine.res[y, x]) result.residual[y][x] = int'(engine.res[y][x]);
 
       if (result.diag)
         for (int y = 0; y < WINDOW; y++)

@@ -68,7 +68,8 @@ reason = "level flags between the FIFO's two sides, held for many cycles"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_pixel_in.entry"]
+from   = ["u_pixel_in.g_entry[*].value"]
+to     = ["u_pixel_in.head_cfg", "u_pixel_in.head_data"]
 reason = "pixel stream words, written on clk_pix and read on clk_core only behind the synchronized write pointer"
 
 [[crossing]]
