@@ -42,7 +42,18 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload",
+                 "+test=config",
+                 "+test=learn_hold",
+                 "+test=conjugate",
+                 "+test=backpressure",
+                 "+test=core_reset",
+                 "+test=pix_reset",
+                 "+test=capture",
+                 "+test=config_full",
+                 "+test=limits",
+                 "+test=random",
+                 "+test=random +seed=2"]
   },
   "spec": "doc/specification.rst",
   "model": "model/sfd_model_pkg.sv",

@@ -746,12 +746,13 @@ module sfd_tb;
     end
 
     // at a line boundary, with a record offered and not taken
+    // The receiver stops before the source is held, so that a record is
+    // still queued at the line start. The lines left over from the first
+    // part keep the swath running until then.
     add_lines(pattern, 0, 56);
-    ready_mode = READY_ALWAYS;
-    wait_status(1, 0, 2, 16 * PERIOD_CYCLES);
     ready_mode = READY_LOW;
-    wait_line_start();
     for (int k = 0; k < 2 * PERIOD_CYCLES && !defect_valid; k++) @(posedge clk_core);
+    wait_line_start();
     repeat (100) @(posedge clk_core);
     assert_reset(1);
     require(valid_at_reset, "a record offered and not taken at the core reset");
