@@ -747,8 +747,8 @@ module sfd_tb;
 
     // at a line boundary, with a record offered and not taken
     // The receiver stops before the source is held, so that a record is
-    // still queued at the line start. The lines left over from the first
-    // part keep the swath running until then.
+    // still queued at the line start. The first part used up its stream,
+    // so the lines added here bring tile row 2 and its records.
     add_lines(pattern, 0, 56);
     ready_mode = READY_LOW;
     for (int k = 0; k < 2 * PERIOD_CYCLES && !defect_valid; k++) @(posedge clk_core);
