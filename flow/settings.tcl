@@ -140,8 +140,12 @@ set pin_groups {
 set rail_width     0.018
 set m5_strap       {width 0.12  spacing 0.072 pitch 5.4  offset 0.300}
 set m6_strap       {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
-set m7_strap       {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
-set macro_m5_strap {width 0.12  spacing 0.072 pitch 2.7  offset 1.0}
+set macro_m5_strap {width 0.216 spacing 0.072 pitch 1.35 offset 0.6}
+
+# M7 pairs stand over every memory narrower than the pitch, the record
+# queue's and the east tracker memory included, so that their current
+# reaches the supply pins without running sideways along M6
+set m7_strap       {width 0.544 spacing 0.544 pitch 10.8 offset 8.0}
 
 # V6 cuts at the default pitch stand 34 nm apart, and the deck wants 45
 set m6_m7_cut_pitch {0.078 0.078}
