@@ -97,7 +97,9 @@ SKEW_LAYOUT := $(or $(LAYOUT),$(BUILD)/final.odb)
 check-skew: $(SKEW_LAYOUT)
 	@$(call check_layout,check_skew,scripts/check_skew.tcl,$(SKEW_LAYOUT),$(CHECKS)/skew)
 
-# One leaf buffer of the core tree is made far weaker
+# One leaf buffer of the core tree is made far weaker, and timed with
+# the parasitics of the layout as routed
+check-skew-fails: SPEF = $(CHECKS)/skew_bad/bad_skew.spef
 check-skew-fails: $(SKEW_LAYOUT)
 	@$(call check_layout,bad_skew,tests/cases/bad_skew.tcl,$(SKEW_LAYOUT),$(CHECKS)/skew_bad)
 	@$(call expect_failure,skew,$(call check_layout,check_bad_skew,scripts/check_skew.tcl,$(CHECKS)/skew_bad/bad_skew.odb,$(CHECKS)/skew_bad),$(CHECKS)/skew_bad/check_bad_skew.log,^MISS  clk_core skew)

@@ -34,6 +34,12 @@ set leaf [lindex [lsort -integer -decreasing -stride 2 -index 1 $loads] 0]
 set inst [$block findInst $leaf]
 set old  [[$inst getMaster] getName]
 
+# The weak cell's pins lie elsewhere than the routed wires end, so the
+# check reads the parasitics extracted before the swap
+source $rc_file
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+write_spef $::env(SFD_CHECKS)/bad_skew.spef
+
 # The weakest hold buffer keeps the pins and the function of a buffer. An
 # inverter keeps its polarity with the smallest inverter.
 set weak [expr {[regexp {INV} $old] ? "INVxp33_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
