@@ -347,12 +347,13 @@ module sfd_tb;
     model.reset_assert(core);
   endtask
 
-  task automatic release_reset(bit core);
+  task automatic release_reset(bit core, bit immediate = 0);
     if (exact_close && window_accepts != PIX_CLOSE_EDGES)
       fail($sformatf("pixel port took %0d beats after the reset, the synchronizers allow exactly %0d",
                      window_accepts, PIX_CLOSE_EDGES));
     exact_close = 0;
-    wait_unaligned();
+    if (immediate) while (near_edge()) #0.02;
+    else wait_unaligned();
     if (core) rst_core_n = 1;
     else rst_pix_n = 1;
     model.reset_release();
@@ -714,6 +715,8 @@ module sfd_tb;
 
   task automatic test_core_reset();
     sfd_pattern pattern;
+    real width;
+    bit full_at_reset;
     pattern = wafer_pattern(seed);
     add_write(REG_HIT_HIGH, 4);
     add_write(REG_DC_GAIN, 16384);
@@ -765,6 +768,34 @@ module sfd_tb;
     require(first_accesses == 2, "a beat taken in the first cycle after the second core reset");
     require(model.swaths[2].discarded == 0 && model.swaths[2].lines_complete() >= TILE,
             "the swath after a reset at a line start begins with its first beat");
+
+    // short, against a full FIFO, released just ahead of a clk_core edge
+    // The core side then sees the request end before the pixel side's flush
+    // window reaches clk_core, so the read side must stay reset on its own
+    // until the window arrives.
+    if (!$value$plusargs("reset_ns=%f", width)) width = 2.9;
+    add_lines(pattern, 32, 80);
+    wait_status(2, 0, 1, 16 * PERIOD_CYCLES);
+    full_at_reset = 0;
+    for (int k = 0; k < 4 * PERIOD_CYCLES && !full_at_reset; k++) begin
+      @(posedge clk_pix);
+      #0.08;
+      if (pixel_valid && !pixel_ready && !near_edge()) begin
+        realtime release_at, to_core;
+        release_at = $realtime + width;
+        to_core = core_edge_time + period_ns * $ceil((release_at - core_edge_time) / period_ns) - release_at;
+        full_at_reset = to_core > 0.06 && to_core < 0.22;
+      end
+    end
+    require(full_at_reset, "a short core reset against a full FIFO, released just ahead of a clk_core edge");
+    assert_reset(1, 1);
+    #(width);
+    release_reset(1, 1);
+    stream_pos = stream.size();
+    add_lines(pattern, 0, 40);
+    wait_records(4 * PERIOD_CYCLES);
+    require(first_accesses == 3 && model.swaths[3].lines_complete() >= TILE,
+            "the swath after the short core reset is reported");
   endtask
 
   task automatic test_pix_reset();
@@ -900,6 +931,81 @@ module sfd_tb;
     return count;
   endfunction
 
+  // rows up to 12 and columns from 2 of the spectrum, folded
+  function automatic bit in_band(int kr, int kc);
+    int row_distance, column_distance;
+    row_distance = (kr <= TILE / 2) ? kr : TILE - kr;
+    column_distance = (kc <= TILE / 2) ? kc : TILE - kc;
+    return row_distance <= 12 && column_distance >= 2;
+  endfunction
+
+  // Lines 80 to 151: every bin of the band at 18 sample units and no other
+  // bin, except in row 5. Tiles (5,0) and (5,2) are driven to full scale
+  // and zero by the sign of their pair weights under a band gain of 65535,
+  // and tile (5,4) carries a strong bin (0,16).
+  localparam int BAND_FIRST_LINE = 80;
+  localparam int BAND_LINES = 72;
+  localparam int OVERDRIVE_LINE = 120;
+
+  function automatic sfd_pattern band_image();
+    sfd_pattern image;
+    sfd_plane_t gain;
+    sfd_plane_t rising;
+    sfd_plane_t falling;
+    real down [TILE];
+    real across [TILE];
+    real lowest;
+
+    image = new(0);
+    for (int n = 0; n < plane_size; n++) begin
+      down[n] = 0;
+      across[n] = 0;
+      for (int k = 0; k < plane_size; k++) begin
+        if (in_band(k, 2)) down[n] += $cos(2.0 * 3.14159265358979 * k * n / TILE);
+        if (in_band(0, k)) across[n] += $cos(2.0 * 3.14159265358979 * k * n / TILE);
+      end
+    end
+    lowest = 0;
+    for (int y = 0; y < plane_size; y++)
+      for (int x = 0; x < plane_size; x++)
+        if (down[y] * across[x] < lowest) lowest = down[y] * across[x];
+    for (int line = BAND_FIRST_LINE; line < BAND_FIRST_LINE + BAND_LINES; line++)
+      for (int x = 0; x < LINE_PIXELS; x++)
+        image.fixed[line * LINE_PIXELS + x] = 4 * $rtoi(18.0 * (down[line % TILE] * across[x % TILE] - lowest) + 0.5);
+
+    for (int kr = 0; kr < plane_size; kr++)
+      for (int kc = 0; kc < plane_size; kc++)
+        gain[kr][kc] = in_band(kr, kc) ? 65535.0 / 32768.0 : 1.0;
+    pair_weights(gain, 16, 24, 8, rising);
+    pair_weights(gain, 16, 8, 24, falling);
+    for (int y = 0; y < plane_size; y++)
+      for (int x = 0; x < plane_size; x++) begin
+        image.fixed[(OVERDRIVE_LINE + y) * LINE_PIXELS + x] = (rising[y][x] > 0) ? 16'hFFFF : 16'h0;
+        image.fixed[(OVERDRIVE_LINE + y) * LINE_PIXELS + 2 * WINDOW + x] = (falling[y][x] > 0) ? 16'hFFFF : 16'h0;
+      end
+
+    // full-scale and zero columns in turn for bin (0,16) of tile (5,4),
+    // below the lines that tile (4,4) learns from
+    for (int line = OVERDRIVE_LINE + 8; line < OVERDRIVE_LINE + TILE; line++)
+      for (int x = 4 * WINDOW; x < LINE_PIXELS; x++)
+        image.fixed[line * LINE_PIXELS + x] = (x % 2 == 0) ? 16'hFFFF : 16'h0;
+    return image;
+  endfunction
+
+  // x'(16, first) - x'(16, second) of a row 5 tile under the model's gains
+  function automatic real pair_swing(sfd_pattern image, int tile_x, int first, int second);
+    sfd_plane_t gain;
+    sfd_plane_t weight;
+    real swing;
+    model_gains(model, gain);
+    pair_weights(gain, 16, first, second, weight);
+    swing = 0;
+    for (int y = 0; y < plane_size; y++)
+      for (int x = 0; x < plane_size; x++)
+        swing += weight[y][x] * (image.fixed[(OVERDRIVE_LINE + y) * LINE_PIXELS + tile_x + x] >> 2);
+    return swing;
+  endfunction
+
   // equality at every compare of the specification, and saturation
   task automatic test_limits();
     sfd_pattern pattern;
@@ -912,6 +1018,8 @@ module sfd_tb;
     sfd_tile_result r;
     int peak_min, strongest, t0, t1, t2, h0, h1;
     bit saturated, boundary;
+    sfd_pattern image;
+    real rising, falling;
 
     pattern = wafer_pattern(seed);
     pattern.add_blob(56, 0, 24, 128, 36000);
@@ -967,11 +1075,26 @@ module sfd_tb;
     foreach (row1[i]) stream.push_back(row1[i]);
     foreach (writes2[i]) stream.push_back(writes2[i]);
     foreach (row2[i]) stream.push_back(row2[i]);
+
+    // learn the band in row 4, hold it in row 5
+    // With LEARN_SHIFT 0 each average is its last visit, so the mask after
+    // tile (4,4) holds the band alone. That tile's columns 96 to 127 carry
+    // the band pattern down to line 127.
+    image = band_image();
+    add_write(REG_LEARN_SHIFT, 0);
+    add_write(REG_PEAK_RATIO, 0);
+    add_write(REG_PEAK_MIN, 8);
+    add_write(REG_DC_GAIN, 32768);
+    add_write(REG_NYQ_GAIN, 32768);
+    add_lines(image, BAND_FIRST_LINE, 32);
+    add_write(REG_CONTROL, 2);
+    add_lines(image, BAND_FIRST_LINE + 32, BAND_LINES - 32);
+
     source_fast = 1;
     ready_mode = READY_ALWAYS;
     wait_records(4 * PERIOD_CYCLES);
 
-    boundary = model.results.size() == 15 && model.results[5].hits == h0 && model.results[6].hits == h1
+    boundary = model.results.size() == 30 && model.results[5].hits == h0 && model.results[6].hits == h1
                && model.results[5].threshold_after == t0 && model.results[6].threshold_after == t1
                && model.results[7].hits == 0;
     require(boundary, "hit counts equal to HIT_HIGH and HIT_LOW, thresholds equal to residuals");
@@ -981,6 +1104,18 @@ module sfd_tb;
         foreach (model.results[n].residual[y, x])
           if (model.results[n].residual[y][x] == 32767 || model.results[n].residual[y][x] == -32768) saturated = 1;
     require(saturated, "saturated residuals in row 2");
+
+    // the span-2 difference of the inverse row frame is (x'(24) - x'(8)) / 2
+    rising = pair_swing(image, 0, 24, 8);
+    falling = pair_swing(image, 2 * WINDOW, 8, 24);
+    $display("limits: row 5 swings %0.0f and %0.0f against a full scale of 65535", rising, falling);
+    require(!model.results[25].learn && rising > 70000.0 && falling > 70000.0,
+            "the span-2 butterfly of the inverse row frame saturates both ways in tiles (5,0) and (5,2)");
+
+    // A gain of 65535 rounds differently from 65533 only above 16384 / 3.
+    // The model's spectrum is that of its last tile, (5,4).
+    require(model.tracker.gain[8][0] == 16'hFFFF && absolute(model.engine.spectrum_re[0][16]) > 16384 / 3,
+            "bin (0,16) of tile (5,4) notched at 65535 and above 5461");
   endtask
 
   // one register with a value drawn over its range, upper bits set at random

@@ -43,6 +43,9 @@ package sfd_tb_pkg;
     // defect offsets by swath position, line * 128 + x
     int defect [int];
 
+    // pixels set outright, which take no wave, defect or noise
+    bit [15:0] fixed [int];
+
     real cosine [32];
 
     function new(bit [31:0] noise_seed);
@@ -107,6 +110,7 @@ package sfd_tb_pkg;
         if (line >= first_line[k])
           value += amplitude[k] * cosine[(cycles_x[k] * x + cycles_y[k] * line + phase[k]) & 31];
       key = line * LINE_PIXELS + x;
+      if (fixed.exists(key)) return fixed[key];
       if (defect.exists(key)) value += defect[key];
       if (noise > 0) begin
         draw = next_noise();
@@ -129,6 +133,55 @@ package sfd_tb_pkg;
       end
     endfunction
   endclass
+
+  // ================================================================
+  // Response of the masked transform
+  // ================================================================
+
+  typedef real sfd_plane_t [TILE][TILE];
+
+  // The loops below take their bound from this variable, because a
+  // constant bound lets Verilator unroll the 2D sums into a million
+  // statements.
+  int plane_size = TILE;
+
+  // Weights w over the tile with x'(line, first) - x'(line, second) equal
+  // to the sum of w x, where x' is the tile after the forward transform,
+  // the gains and the unscaled inverse, without rounding or saturation.
+  // Gains are given per bin, 1.0 for 32768.
+  function automatic void pair_weights(sfd_plane_t gain, int line, int first, int second,
+                                       output sfd_plane_t weight);
+    sfd_plane_t impulse;
+    real cosine [TILE];
+    for (int m = 0; m < plane_size; m++) cosine[m] = $cos(2.0 * 3.14159265358979 * m / TILE);
+    for (int y = 0; y < plane_size; y++)
+      for (int x = 0; x < plane_size; x++) begin
+        real sum;
+        sum = 0;
+        for (int kr = 0; kr < plane_size; kr++)
+          for (int kc = 0; kc < plane_size; kc++)
+            sum += gain[kr][kc] * cosine[(kr * y + kc * x) % TILE];
+        impulse[y][x] = sum / (TILE * TILE);
+      end
+    for (int y = 0; y < plane_size; y++)
+      for (int x = 0; x < plane_size; x++)
+        weight[y][x] = impulse[(line - y + TILE) % TILE][(first - x + TILE) % TILE]
+                     - impulse[(line - y + TILE) % TILE][(second - x + TILE) % TILE];
+  endfunction
+
+  // Gains that the model's mask and settings give each bin
+  function automatic void model_gains(sfd_channel_model model, output sfd_plane_t gain);
+    for (int kr = 0; kr < plane_size; kr++)
+      for (int kc = 0; kc < plane_size; kc++) begin
+        int address, half, field;
+        field = sfd_tracker::locate(kr, kc, address, half);
+        case (field)
+          FIELD_DC:  gain[kr][kc] = model.active.dc_gain() / 32768.0;
+          FIELD_NYQ: gain[kr][kc] = model.active.nyq_gain() / 32768.0;
+          default:   gain[kr][kc] = model.tracker.gain[address][half] / 32768.0;
+        endcase
+      end
+  endfunction
 
   // ================================================================
   // Scoreboard
