@@ -224,6 +224,7 @@ module sfd_pixel_in (
 
   logic [4:0] read_bin;
   logic       flush_core_delayed;
+  logic       flush_awaited;
   logic       read_hold;
   logic       empty;
   logic       load;
@@ -234,7 +235,18 @@ module sfd_pixel_in (
     flush_core_delayed <= flush_core;
   end
 
-  assign read_hold = read_rst | flush_core | flush_core_delayed;
+  // A reset of the read side waits for the flush window that the same
+  // request opens on the pixel side. A short core request can end here
+  // before that window has crossed, and the old write pointer would then
+  // let a beat of the old swath through.
+  always_ff @(posedge clk) begin
+    if (read_rst)
+      flush_awaited <= 1'b1;
+    else if (flush_core)
+      flush_awaited <= 1'b0;
+  end
+
+  assign read_hold = read_rst | flush_awaited | flush_core | flush_core_delayed;
   assign empty     = read_gray == write_gray_core;
   assign load      = ~read_hold & ~read_block & ~empty & (~head_valid | head_pop);
 
