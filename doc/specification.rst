@@ -89,8 +89,10 @@ to the FIFO and then discarded by the reset. No beat is accepted while the
 FIFO write side is in reset. The write pointer returns to 0 two clk_pix
 edges after the request, and a flush window covering that step is
 synchronized into clk_core, where the read side holds its pointer at 0 until
-the window has closed. Without this, a short pixel reset whose two domain
-resets do not overlap lets the read side see the old write pointer. Each
+the window has closed. A reset of the read side, from either request, waits
+for that window to arrive before it ends. Without this, a short reset whose
+two domain resets do not overlap lets the read side see the old write
+pointer, or read an old beat before the window arrives. Each
 reset pulse must last at least two clk_pix periods (2.5 ns), so that both
 domains see it.
 

@@ -769,11 +769,12 @@ module sfd_tb;
     require(model.swaths[2].discarded == 0 && model.swaths[2].lines_complete() >= TILE,
             "the swath after a reset at a line start begins with its first beat");
 
-    // short, against a full FIFO, released just ahead of a clk_core edge
-    // The core side then sees the request end before the pixel side's flush
-    // window reaches clk_core, so the read side must stay reset on its own
-    // until the window arrives.
-    if (!$value$plusargs("reset_ns=%f", width)) width = 2.9;
+    // shortest pulse, against a full FIFO, released just ahead of a clk_core edge
+    // The request then ends in clk_core before the flush window of the pixel
+    // side arrives there. The read side must hold its pointer at 0 until that
+    // window has closed, or a beat of the old swath reaches the new one.
+    if (!$value$plusargs("reset_ns=%f", width)) width = 2.5;
+    if (width < 2.5) fail($sformatf("a reset of %0.3f ns is shorter than two clk_pix periods", width));
     add_lines(pattern, 32, 80);
     wait_status(2, 0, 1, 16 * PERIOD_CYCLES);
     full_at_reset = 0;
