@@ -15,4 +15,5 @@ Run     Record                                      Decision
 002     ``002-placement-vt.rst``                    RVT barred in synthesis and placement
 003     ``003-equivalence.rst``                     reset and scan held for the proof
 004     ``004-first-full-pass.rst``                 IR drop at the corner memory open
+005     ``005-grid-and-freeze.rst``                 M7 over narrow memories; RTL freeze
 ======  ==========================================  =====================================

@@ -1,0 +1,15 @@
+name,figure,value
+sfd,bench_cycles_per_tile,2048
+sfd,cell_area_um2,9496
+sfd,core_area_um2,33872.3
+sfd,die_area_um2,34721.4
+sfd,excepted_endpoints,320
+sfd,exceptions,9
+sfd,hold_slack_ns,0.001579
+sfd,max_delays_ns,0.943
+sfd,period_ns,0.943
+sfd,power_mw,161.314
+sfd,setup_slack_ns,0.034998
+sfd,synth_cells,44407
+sfd,timed_endpoints,70102
+sfd,wire_length_um,339812
