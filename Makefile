@@ -122,11 +122,9 @@ check-floorplan: $(BUILD)/placed.odb
 # The check must fail on a layout with a macro moved into the north strip
 check-floorplan-fails: $(BUILD)/placed.odb
 	$(call layout,bad_floorplan,tests/cases/bad_floorplan.tcl)
-	@if $(call layout_check,check_bad_floorplan,scripts/check_floorplan.tcl,$(BUILD)/bad_floorplan.odb); then \
-	  echo "the floorplan check passed a bad layout"; exit 1; \
-	else \
-	  echo "the floorplan check failed the bad layout, as it should"; \
-	fi
+	@$(call expect_failure,floorplan,$(call layout_check,check_bad_floorplan,scripts/check_floorplan.tcl,$(BUILD)/bad_floorplan.odb),$(BUILD)/check_bad_floorplan.log,^floorplan check: [0-9]+ misses)
+	@grep -q '^MISS  no macro within 20 um of the north edge' $(BUILD)/check_bad_floorplan.log || \
+	  { echo "the floorplan check missed the macro moved into the north strip"; exit 1; }
 
 ci-flow: check-floorplan
 

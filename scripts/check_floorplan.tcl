@@ -170,7 +170,15 @@ set high_shapes 0
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      set layer [expr {[$box isVia] ? [[$box getBlockVia] getTopLayer] : [$box getTechLayer]}]
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$box getTechLayer]
+      }
       if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
         incr high_shapes
       }
