@@ -107,6 +107,13 @@ Mutants, all / control  85% / 70%    30 of 30 / 18 of 20
 
 The only uncovered branch is the then arm of ``sfd_detector.sv:206``.
 
+``signoff run signoff/sfd_eco.toml --record`` on the ECO of that layout,
+made next on four cores, ended ``SIGNOFF PASS sfd_eco: 29 passed`` in 28
+minutes (excerpt: ``runs/excerpts/sfd_eco.txt``): setup +16.7 ps at SS with
+the 470 ps budgets on the defect stream and the capture ports, hold +1.6 ps,
+drop 1.14% / 1.59%, 265 cells added and none moved, and the frozen clock
+tree, placement and pins kept but for the moved capture pins.
+
 The project's own checks on that layout (``make checks checks-fail
 check-floorplan-fails``) passed, and each failed its bad case on what was
 planted: 16 chains shifted, no control output unknown after reset, skew

@@ -24,55 +24,64 @@ version and the step it runs, is listed in [tools/README.rst](tools/README.rst).
 
 ## 1. Status
 
-The design is **not signed off**. Only a `SIGNOFF PASS` of the sign-off
-command counts, and the open items below stand in `signoff/pending` with
-their figures. RTL freeze has not been declared.
+The base revision is **signed off**: `signoff run signoff/sfd.toml --record`
+ended `SIGNOFF PASS sfd: 28 passed` on the layout built by `make finish` from
+commit 21c6e5f, with the bench of commit a260400 (run record
+[runs/005-grid-and-freeze.rst](runs/005-grid-and-freeze.rst), excerpt
+[runs/excerpts/sfd.txt](runs/excerpts/sfd.txt), figures in
+[runs/signoff.csv](runs/signoff.csv)). The ECO revision is signed off too:
+`signoff run signoff/sfd_eco.toml --record` ended `SIGNOFF PASS sfd_eco: 29
+passed` on the ECO of that layout (excerpt
+[runs/excerpts/sfd_eco.txt](runs/excerpts/sfd_eco.txt)), with setup +16.7 ps
+at SS and the 470 ps port budgets. `signoff/pending` is empty.
 
-The table gives the targets against the last measured results. Layout
-figures come from the sign-off run `layout1` on the layout built by
-`make finish` from commit 2873327 (all checks except lock, design, bench,
-coverage and mutants). Function figures come from the sign-off run
-`function` (lock, design, bench, coverage and mutants) at commit 2d2cabc.
+**RTL freeze** is declared at commit 21c6e5f. From here on an RTL change
+needs a reason from a report, a review or a failing test, recorded in `runs/`.
+
+The table gives the targets against those runs (`sfd`, `sfd_eco`) and the
+project's own checks on the same layouts.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 943 ps | 943 ps | layout1 |
-| Setup slack, SS, func | >= 0 | +36.1 ps | layout1 |
-| Hold slack, FF | >= 0 | +3.0 ps | layout1 |
-| Clock skew, clk_core / clk_pix | <= 80 ps | 41.2 / 14.4 ps | own check-skew, ECO build |
-| Synthesized cells | about 50,000 | 44,345 (`TRANSFORM_WIDTH` 16) | layout1 |
-| Placed cells with scan, tree and repair | | 54,055 | layout1 |
-| Die | 2:1 | 263.52 x 131.76 um | layout1 |
-| Static IR drop, VDD / VSS | <= 3% | **7.11% / 3.52%** | layout1 |
-| Power at SS, workload | | 161.2 mW (139.1 mW memories) | layout1 |
-| Router and DRC violations | 0 | 0 / 0 | layout1 |
-| LVS, equivalence, crossings, gate-level runs | pass | pass | layout1 |
-| Cycles per tile | <= 2048 | 2048 | function |
-| Bench runs | all pass | 12 of 12 | function |
-| Line / branch coverage | >= 90% | 100% / 99.5% | function |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 17 | function |
-| ECO cells added or moved | <= 2% | 0.53% (285 added) | own check-eco |
+| Clock `clk_core` | 943 ps | 943 ps | sfd |
+| Setup slack, SS, func / shift | >= 0 | +35.0 / +706 ps | sfd |
+| Hold slack, FF | >= 0 | +1.6 ps | sfd |
+| Clock skew, clk_core / clk_pix | <= 80 ps | 40.5 / 15.9 ps | own check-skew |
+| Synthesized cells | about 50,000 | 44,407 (`TRANSFORM_WIDTH` 16) | sfd |
+| Placed cells with scan, tree and repair | | 52,946 | sfd |
+| Die | 2:1 | 263.52 x 131.76 um | sfd |
+| Static IR drop, VDD / VSS | <= 3% | 1.14% / 1.59% | sfd |
+| Power at SS, workload | | 161.3 mW (139.1 mW memories) | sfd |
+| Router and DRC violations | 0 | 0 / 0 | sfd |
+| LVS, equivalence, crossings, gate-level runs | pass | pass | sfd |
+| Cycles per tile | <= 2048 | 2048 | sfd |
+| Bench runs | all pass | 12 of 12 | sfd |
+| Line / branch coverage | >= 90% | 100% / 99.77% | sfd |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 18 | sfd |
+| SLVT share of logic cells | <= 25% | 7.15% | own check-vt |
+| ECO cells added or moved | <= 2% | 0.50% (265 added, 0 moved) | sfd_eco, own check-eco |
+| ECO setup / hold slack | >= 0 | +16.7 / +1.6 ps | sfd_eco |
 
-## 2. Open items
+## 2. Open items and known weaknesses
 
-- **Static IR drop.** The record queue's register file sits in the north-east
-  corner, east of the last M7 supply strap, and its supply current reaches
-  it through the M6 straps and two M5 straps of its macro grid. A denser
-  macro grid was tried and stopped in the power grid stage; the grid near
-  that corner is still to be strengthened.
-- **Surviving mutants.** The bars are met, and five drawn mutants still
-  survive: the saturation constant of the fourth butterfly stage
-  (`sfd_fft_butterfly.sv:37`, whose saturating branch no run reaches), bit 1
-  of the mask memory's read data (`sfd_sram_256x32.sv:57`), the tracker's
-  second-request compare (`sfd_peak_tracker.sv:536`), the FIFO read-side
-  reset (`sfd_reset_ctrl.sv:67`) and the header load of queue slot 25
-  (`sfd_record_queue.sv:107`). Each needs a better test.
-- **Uncovered branches.** `sfd_detector.sv:206` and `sfd_fft_butterfly.sv:37`
-  (the then arms) are not reached by any run.
-- **ECO sign-off.** `signoff/sfd_eco.toml` has not been run on the ECO
-  layout. The ECO's own check passes.
-- **Hand-off views.** `make views` is written and has not been run on this
-  layout.
+- **Surviving mutants.** Two control mutants survive. Mutant 95 inverts
+  `g2_req` in the tracker's second-request compare
+  (`sfd_peak_tracker.sv:536`); it only stops two bins of a pair from sharing
+  one mask read. Mutant 106 holds `accept` at 1 in the header load of queue
+  slot 25 (`sfd_record_queue.sv:107`); that slot is free, or already copied
+  to the output register, whenever its header follows the push inputs. By
+  reading the RTL, and by probes over every bench run that saw no difference
+  at the outputs, no legal input reaches either. This is not proved.
+- **Uncovered branch.** The then arm of `sfd_detector.sv:206` is reached by
+  no run.
+- **Equivalence.** The `rtl` check proves all but 356 of 51,093 compare
+  points and checks those over 20,000 random cycles; both equivalence checks
+  compare with `scan_en` at 0, and not the scan outputs.
+- **Hold margin.** Hold slack at FF is +1.6 ps in the signed-off run. A top
+  that times the block flat may see a few picoseconds less.
+- **Memory models.** The memories have typical timing views only, and their
+  power is what Liberty and `power.macro_mw` state, so paths through them,
+  power and drop are estimates.
 
 ## 3. Building
 
@@ -89,6 +98,8 @@ picture, KLayout for the GDS merge, Verilator, and the sign-off command
 | `make checks checks-fail` | scan shift, four-state, skew and Vt checks, and each on its bad case |
 | `make equiv` | the placed netlist against the RTL |
 | `signoff run signoff/sfd.toml` | the whole sign-off of the base revision |
+| `signoff run signoff/sfd_eco.toml` | the whole sign-off of the ECO revision |
+| `scripts/excerpt.sh LOG RUN_DIR TEXT` | a short excerpt of a sign-off run for `runs/excerpts/` |
 
 Each stage writes a content stamp of its inputs and is redone only when one
 of them changes. `build/` may be a link to a folder elsewhere.
