@@ -123,6 +123,13 @@ moved none, changed no clock net or cell, moved the 257 north capture pins
 60 um east, and kept skew at 40.3 and 15.9 ps. ``make views`` wrote both
 revisions' views, each corner's Liberty and SPEF in a session of its own.
 
+A release run of ``signoff/sfd.toml`` (``--release``, on four cores, at
+commit 9e23b14, after the record was committed) ended ``SIGNOFF PASS sfd: 29
+passed``, with all 16 recorded figures within 2% (excerpt:
+``runs/excerpts/sfd_release.txt``). CI (``.ci/run``) passed in a fresh
+clone of commit 6e522bb, with a bare environment and an empty home folder:
+5 passed, 0 failed.
+
 RTL freeze
 ==========
 

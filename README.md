@@ -34,6 +34,9 @@ commit 21c6e5f, with the bench of commit a260400 (run record
 passed` on the ECO of that layout (excerpt
 [runs/excerpts/sfd_eco.txt](runs/excerpts/sfd_eco.txt)), with setup +16.7 ps
 at SS and the 470 ps port budgets. `signoff/pending` is empty.
+A release run, `signoff run signoff/sfd.toml --release` at commit 9e23b14, ended
+`SIGNOFF PASS sfd: 29 passed`, its figures within 2% of the record (excerpt
+[runs/excerpts/sfd_release.txt](runs/excerpts/sfd_release.txt)).
 
 **RTL freeze** is declared at commit 21c6e5f. From here on an RTL change
 needs a reason from a report, a review or a failing test, recorded in `runs/`.
