@@ -89,3 +89,11 @@ load_ff   = 10
 [[goal]]
 figure = "bench_cycles_per_tile"
 max    = 2048
+
+# Outline at 52% starting utilization of the cells with scan and the
+# memories, 2:1, long edges north and south: 34,721 um2 at RTL freeze,
+# bounded here between 53% and 51%
+[[goal]]
+figure = "die_area_um2"
+min    = 34100
+max    = 35400
