@@ -10,6 +10,17 @@ THREADS   := 8
 
 include tools/tools.mk
 
+# OpenROAD's own extraction and timer, which sign-off uses too
+OPEN_VERSION := $(shell openroad -version 2>/dev/null)
+
+# $(call open_script,NAME,SCRIPT,ENVIRONMENT), OpenROAD with its own
+# extraction and timer, where sign-off uses them too
+open_script = start=$$(date +%s); \
+              SFD_BUILD=$(BUILD) SFD_TOP=$(TOP) SFD_THREADS=$(THREADS) $(3) \
+              openroad -no_init -threads $(THREADS) -exit $(2) > $(BUILD)/$(1).log 2>&1 \
+              || { tail -20 $(BUILD)/$(1).log; exit 1; }; \
+              echo $$(( $$(date +%s) - start )) > $(BUILD)/$(1).seconds
+
 SDC_FILES  := $(wildcard constraints/*.sdc)
 FLOW_FILES := flow/settings.tcl flow/measure.tcl $(TOOL_FILES)
 STAMP      := scripts/stamp.sh
@@ -97,11 +108,28 @@ $(BUILD)/repaired.odb: $(BUILD)/repair.stamp
 	$(call layout,repair,flow/repair.tcl)
 
 # ------------------------------------------------------------------
+# Hold repair on the parasitics that sign-off extracts
+# ------------------------------------------------------------------
+
+$(BUILD)/repaired_spef.stamp: $(BUILD)/repaired.odb FORCE
+	@$(STAMP) $@ $(BUILD)/repaired.def flow/extract.tcl flow/settings.tcl -- $(OPEN_VERSION)
+
+$(BUILD)/repaired.spef: $(BUILD)/repaired_spef.stamp
+	$(call open_script,extract_repaired,flow/extract.tcl,SFD_EXTRACT_DEF=$(BUILD)/repaired.def SFD_EXTRACT_SPEF=$@)
+
+$(BUILD)/trim.stamp: $(BUILD)/repaired.spef FORCE
+	@$(STAMP) $@ $(BUILD)/repaired.odb $(BUILD)/repaired.spef flow/trim.tcl flow/report.tcl $(SDC_FILES) $(FLOW_FILES) -- $(LAYOUT_VERSION)
+
+$(BUILD)/trimmed.odb: $(BUILD)/trim.stamp
+	( export SFD_TRIM_SOURCE=$(BUILD)/repaired.odb SFD_TRIM_SDC=constraints/func.sdc SFD_TRIM_SPEF=$(BUILD)/repaired.spef \
+	         SFD_TRIM_STAGE=trim SFD_TRIM_TARGET=$(BUILD)/trimmed; $(call layout,trim,flow/trim.tcl) )
+
+# ------------------------------------------------------------------
 # Fill, final views, GDS and picture
 # ------------------------------------------------------------------
 
-$(BUILD)/finish.stamp: $(BUILD)/repaired.odb FORCE
-	@$(STAMP) $@ $(BUILD)/repaired.odb flow/finish.tcl flow/report.tcl $(SDC_FILES) $(FLOW_FILES) -- $(LAYOUT_VERSION)
+$(BUILD)/finish.stamp: $(BUILD)/trimmed.odb FORCE
+	@$(STAMP) $@ $(BUILD)/trimmed.odb flow/finish.tcl flow/report.tcl $(SDC_FILES) $(FLOW_FILES) -- $(LAYOUT_VERSION)
 
 $(BUILD)/final.odb: $(BUILD)/finish.stamp
 	$(call layout,finish,flow/finish.tcl)
@@ -111,6 +139,34 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds_merge.py
 
 doc/layout.png: $(BUILD)/final.odb flow/picture.tcl
 	$(call picture,flow/picture.tcl,$@)
+
+# ------------------------------------------------------------------
+# Final timing, one mode and corner a session
+# ------------------------------------------------------------------
+
+# $(call final_timing,FOLDER,FUNC_SDC): FOLDER/timing/MODE_CORNER.txt
+define final_timing
+$(1)/final_spef.stamp: $(1)/final.odb FORCE
+	@$$(STAMP) $$@ $(1)/final.def flow/extract.tcl flow/settings.tcl -- $$(OPEN_VERSION)
+
+$(1)/final.spef: $(1)/final_spef.stamp
+	$$(call open_script,extract_final,flow/extract.tcl,SFD_EXTRACT_DEF=$(1)/final.def SFD_EXTRACT_SPEF=$$@)
+
+$(1)/timing/%.txt: $(1)/final.spef flow/timing.tcl $$(SDC_FILES) $(2)
+	@mkdir -p $$(@D)
+	$$(call open_script,timing/$$*,flow/timing.tcl,SFD_TIMING_DEF=$(1)/final.def SFD_TIMING_SPEF=$(1)/final.spef \
+	  SFD_TIMING_SDC=$$(if $$(filter func_%,$$*),$(2),constraints/shift.sdc) SFD_TIMING_CORNER=$$(word 2,$$(subst _, ,$$*)) SFD_TIMING_REPORT=$$@)
+
+$(1)/%: private BUILD := $(1)
+endef
+
+$(eval $(call final_timing,$(BUILD),constraints/func.sdc))
+
+TIMING_REPORTS = $(foreach mode,func shift,$(foreach corner,SS FF,$(1)/timing/$(mode)_$(corner).txt))
+
+.PHONY: timing
+timing: $(call TIMING_REPORTS,$(BUILD))
+	@for report in $^; do echo "$$report: $$(sed -n 2p $$report)"; done
 
 # ------------------------------------------------------------------
 # Checks

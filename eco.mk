@@ -33,6 +33,12 @@ $(ECO)/final.odb $(ECO)/final.def: private THREADS := 4
 $(ECO)/final.gds: $(ECO)/final.odb flow/gds_merge.py
 	$(call merge_gds,$(ECO)/final.def,$(ECO)/final_gds.txt,$@)
 
+$(eval $(call final_timing,$(ECO),eco/func.sdc))
+
+.PHONY: eco-timing
+eco-timing: $(call TIMING_REPORTS,$(ECO))
+	@for report in $^; do echo "$$report: $$(sed -n 2p $$report)"; done
+
 # ------------------------------------------------------------------
 # Limits that sign-off does not measure
 # ------------------------------------------------------------------

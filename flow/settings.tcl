@@ -220,11 +220,16 @@ set pin_keepout_tracks 2
 set repair_setup_margin 5
 set repair_hold_margin  6
 
+# Hold repair on the sign-off parasitics. Sign-off takes the capture
+# budgets' reference register in a session of one corner, which read
+# those inputs' hold 1.8 ps worse than this session of both corners.
+set trim_hold_margin    9
+
 # ------------------------------------------------------------------
 # Finish
 # ------------------------------------------------------------------
 
-set finish_source      repaired.odb
+set finish_source      trimmed.odb
 # Fillers of every threshold, since a gap takes the implant of its cells
 set fill_cells [concat {*}[lmap vt {L SL R} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 set gds_allow_empty    {fake.*}
