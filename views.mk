@@ -2,10 +2,11 @@
 # views.mk : hand-off views of the base and ECO revisions
 # ==================================================================
 
-# Included by the Makefile after eco.mk, whose ECO it uses. Each
-# revision gets its GDS, abstract LEF, netlist, SDC, and a Liberty
-# model and SPEF for each corner, in build/views/REVISION/. A failed
-# run removes what it was to write, so that no half view stands.
+# Included by the Makefile after checks.mk and eco.mk, whose check
+# functions and ECO it uses. Each revision gets its GDS, abstract LEF,
+# netlist, SDC, and a Liberty model and SPEF for each corner, in
+# build/views/REVISION/. A failed run removes what it was to write, so
+# that no half view stands.
 
 include tools/eco_tools.mk
 
@@ -14,20 +15,25 @@ VIEW_CORNERS := SS FF TT
 
 .PHONY: views
 
-# $(call revision_views,REVISION,LAYOUT,GDS,SDC)
+# $(call revision_views,REVISION,LAYOUT,GDS,SDC,SPEF)
 define revision_views
-$(VIEWS)/$(1)/netlist.stamp: $(2) FORCE
-	@$$(STAMP) $$@ $(2) $(4) flow/views.tcl $$(SDC_FILES) $$(FLOW_FILES) -- $$(LAYOUT_VERSION)
+$(VIEWS)/$(1)/netlist.stamp: $(2) $(5) FORCE
+	@$$(STAMP) $$@ $(2) $(5) $(4) flow/views.tcl $$(SDC_FILES) $$(FLOW_FILES) -- $$(LAYOUT_VERSION)
 
 $(VIEWS)/$(1)/$$(TOP).v $(VIEWS)/$(1)/$$(TOP).lef $(VIEWS)/$(1)/$$(TOP).sdc $(VIEWS)/$(1)/timing_model.sdc &: $(VIEWS)/$(1)/netlist.stamp
-	( export SFD_VIEW_LAYOUT=$(2) SFD_VIEW_SDC=$(4) SFD_VIEW_DIR=$(VIEWS)/$(1) SFD_VIEW_CORNER=; \
+	( export SFD_VIEW_LAYOUT=$(2) SFD_VIEW_SDC=$(4) SFD_VIEW_DIR=$(VIEWS)/$(1) SFD_VIEW_CORNER= SFD_VIEW_SPEF=$(5); \
 	  $$(call layout,views,flow/views.tcl) ) || \
 	{ rm -f $(addprefix $(VIEWS)/$(1)/,$$(TOP).v $$(TOP).lef $$(TOP).sdc timing_model.sdc); exit 1; }
 
-$(VIEWS)/$(1)/$$(TOP)_%.lib $(VIEWS)/$(1)/$$(TOP)_%.spef: $(VIEWS)/$(1)/timing_model.sdc
-	( export SFD_VIEW_LAYOUT=$(2) SFD_VIEW_SDC=$(4) SFD_VIEW_DIR=$(VIEWS)/$(1) SFD_VIEW_CORNER=$$*; \
+$(VIEWS)/$(1)/$$(TOP)_%.lib: $(VIEWS)/$(1)/timing_model.sdc $(5)
+	( export SFD_VIEW_LAYOUT=$(2) SFD_VIEW_SDC=$(4) SFD_VIEW_DIR=$(VIEWS)/$(1) SFD_VIEW_CORNER=$$* SFD_VIEW_SPEF=$(5); \
 	  $$(call layout,views_$$*,flow/views.tcl) ) || \
-	{ rm -f $(VIEWS)/$(1)/$$(TOP)_$$*.lib $(VIEWS)/$(1)/$$(TOP)_$$*.spef; exit 1; }
+	{ rm -f $(VIEWS)/$(1)/$$(TOP)_$$*.lib; exit 1; }
+
+# Sign-off's extraction has one model, so every corner gets the same file
+$(VIEWS)/$(1)/$$(TOP)_%.spef: $(5)
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
 $(VIEWS)/$(1)/%: private BUILD := $(VIEWS)/$(1)
 $(VIEWS)/$(1)/%: private THREADS := 4
@@ -40,5 +46,72 @@ $(VIEWS)/$(1)/$$(TOP).gds: $(3)
 views: $(addprefix $(VIEWS)/$(1)/$$(TOP),.gds .lef .v .sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 endef
 
-$(eval $(call revision_views,base,$(BUILD)/final.odb,$(BUILD)/final.gds,constraints/func.sdc))
-$(eval $(call revision_views,eco,$(ECO)/final.odb,$(ECO)/final.gds,eco/func.sdc))
+$(eval $(call revision_views,base,$(BUILD)/final.odb,$(BUILD)/final.gds,constraints/func.sdc,$(BUILD)/final.spef))
+$(eval $(call revision_views,eco,$(ECO)/final.odb,$(ECO)/final.gds,eco/func.sdc,$(ECO)/final.spef))
+
+# ------------------------------------------------------------------
+# Views against the layouts
+# ------------------------------------------------------------------
+
+# VIEW_CHECK_BASE and VIEW_CHECK_ECO are the folders with each
+# revision's final.def, and VIEW_CHECK_VIEWS the one with base/ and
+# eco/ as make views writes them, so that a copy kept elsewhere can be
+# checked too.
+VIEW_CHECK_BASE  := $(BUILD)
+VIEW_CHECK_ECO   := $(ECO)
+VIEW_CHECK_VIEWS := $(VIEWS)
+VIEW_CHECK_OUT   := $(CHECKS)/views
+VIEW_CHECK_STEPS := pins $(foreach corner,$(VIEW_CORNERS),flat_$(corner) model_$(corner))
+
+.PHONY: check-views check-views-fails
+
+# $(call check_revision_views,REVISION,LAYOUT,VIEW_FOLDER,SDC,BASE_LEF,FOLDER)
+# runs every step in its own session and fails if any step fails. Each
+# corner's model step reads what its flat step found.
+check_revision_views = ( rm -rf $(6) && mkdir -p $(6) && status=0 && \
+                         export SFD_VIEW_REVISION=$(1) SFD_VIEW_DIR=$(3) SFD_VIEW_SDC=$(4) SFD_VIEW_BASE_LEF=$(5) && \
+                         for step in $(VIEW_CHECK_STEPS); do \
+                           export SFD_VIEW_STEP=$$step; \
+                           $(call check_layout,$(1)_$$step,scripts/check_views.tcl,$(2)/final.def,$(6)) || status=1; \
+                         done; \
+                         exit $$status )
+
+check-views: $(VIEW_CHECK_BASE)/final.def $(VIEW_CHECK_ECO)/final.def
+	@$(call check_revision_views,base,$(VIEW_CHECK_BASE),$(VIEW_CHECK_VIEWS)/base,constraints/func.sdc,,$(VIEW_CHECK_OUT)/base); \
+	base=$$?; \
+	$(call check_revision_views,eco,$(VIEW_CHECK_ECO),$(VIEW_CHECK_VIEWS)/eco,eco/func.sdc,$(VIEW_CHECK_VIEWS)/base/$(TOP).lef,$(VIEW_CHECK_OUT)/eco); \
+	eco=$$?; \
+	misses=$$(cat $(VIEW_CHECK_OUT)/base/*.log $(VIEW_CHECK_OUT)/eco/*.log | grep -c '^MISS'); \
+	if [ $$base -ne 0 ] || [ $$eco -ne 0 ]; then echo "views check: $$misses misses, or a step that could not run"; exit 1; fi; \
+	echo "views check: both revisions pass"
+
+# The ECO's views with the base's LEF in place of its own. The ECO's
+# north capture pins then stand 60 um west of where its DEF has them.
+VIEW_CHECK_BAD := $(VIEW_CHECK_OUT)/bad
+
+check-views-fails: $(VIEW_CHECK_ECO)/final.def
+	@rm -rf $(VIEW_CHECK_BAD) && mkdir -p $(VIEW_CHECK_BAD)/views
+	@for file in $(abspath $(wildcard $(VIEW_CHECK_VIEWS)/eco/*)); do ln -s $$file $(VIEW_CHECK_BAD)/views/; done
+	@ln -sf $(abspath $(VIEW_CHECK_VIEWS)/base/$(TOP).lef) $(VIEW_CHECK_BAD)/views/$(TOP).lef
+	@$(call expect_failure,views,$(call check_revision_views,eco,$(VIEW_CHECK_ECO),$(VIEW_CHECK_BAD)/views,eco/func.sdc,$(VIEW_CHECK_VIEWS)/base/$(TOP).lef,$(VIEW_CHECK_BAD)/run),$(VIEW_CHECK_BAD)/run/eco_pins.log,^MISS  eco LEF pin shapes: 257 of 687 pins differ)
+	@grep -q "^MISS  eco north capture pins: 0 of 257 " $(VIEW_CHECK_BAD)/run/eco_pins.log \
+	  || { echo "the views check did not find the north capture pins unmoved"; exit 1; }
+
+# ------------------------------------------------------------------
+# Measured tables of the integration notes
+# ------------------------------------------------------------------
+
+# The same layouts and views as check-views, and the reports of the
+# last sign-off runs. VIEW_TABLE_LABEL names them in the generated file.
+VIEW_TABLE_BASE_REPORT := build/signoff/sfd/report.json
+VIEW_TABLE_ECO_REPORT  := build/signoff/sfd_eco/report.json
+VIEW_TABLE_LABEL       := the layouts in $(VIEW_CHECK_BASE) and $(VIEW_CHECK_ECO), their views in $(VIEW_CHECK_VIEWS)
+
+.PHONY: integration-tables
+
+integration-tables: $(VIEW_CHECK_BASE)/final.def $(VIEW_CHECK_ECO)/final.def
+	@export SFD_TABLE_ECO_DEF=$(VIEW_CHECK_ECO)/final.def SFD_TABLE_VIEWS=$(VIEW_CHECK_VIEWS) \
+	        SFD_TABLE_BASE_REPORT=$(VIEW_TABLE_BASE_REPORT) SFD_TABLE_ECO_REPORT=$(VIEW_TABLE_ECO_REPORT) \
+	        SFD_TABLE_FILE=doc/integration_tables.rst \
+	        SFD_TABLE_LABEL="$(VIEW_TABLE_LABEL)"; \
+	$(call check_layout,integration_tables,scripts/integration_tables.tcl,$(VIEW_CHECK_BASE)/final.def,$(VIEW_CHECK_OUT)/tables)

@@ -26,6 +26,24 @@ last at least 2.5 ns, so that both domains see it. Both must be asserted at
 power-up, since the pixel side's mid-line flag is cleared only by the pixel
 reset. The capture pipe is not reset.
 
+2.1 Clock insertion
+-------------------
+
+The top must balance its tree so that the registers that meet the block's
+ports are clocked at the block's mean arrival, because the budgets count from
+it. The
+tables of this document are written by ``scripts/integration_tables.tcl``
+(``make integration-tables``) into ``integration_tables.rst``, which names
+the layout and runs that they were measured on.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin clock insertion
+   :end-before: .. end clock insertion
+
+The ECO revision keeps the base's clock cells, and its mean arrivals differ
+from the base's by at most 0.1 ps (``make check-views`` on the views of the
+layout of commit 21c6e5f).
+
 3. Port timing
 ==============
 
@@ -46,6 +64,41 @@ Scan (shift mode)      east     both      3.0 ns of a 10 ns period
 The capture bus passes through exactly two register stages, so the top's
 model of its latency is two ``clk_core`` cycles in every cycle, reset or not.
 
+3.1 Timing the Liberty view
+---------------------------
+
+The Liberty view holds no registers, and its arcs count from the clock pin,
+so the insertion is part of every arc. A top that times the view sets its
+port delays on the block's clock pins, shifted by the arrival of the
+register that the budgets count from, as listed below. ``make check-views``
+prints that register and its early and late arrival at each corner.
+
+==============  =====  =====================================================
+Delay           Side   Value on the view's clock pin
+==============  =====  =====================================================
+Input           max    budget plus that register's late arrival
+Input           min    zero plus its early arrival
+Output          max    budget minus its early arrival
+Output          min    zero minus its late arrival
+==============  =====  =====================================================
+
+The view's setup and hold arcs already carry the 5% derates, and its
+clock-to-output arcs carry none, so the top's own derates must apply to the
+block's instance as they do to its other cells. Timed this way, every port
+group agrees with the flat timing of the routed layout within 0.9 ps at SS,
+FF and TT in both revisions (``make check-views`` on the views of the layout
+of commit 21c6e5f).
+
+Note that the flat timing of the block credits the clock path that an
+output's launching register shares with the budget's reference register,
+which is a register inside the block. A top's capturing register shares no
+tree inside the block, so it gets no such credit, and sees the output slack
+of the Liberty view. The credit reached 19.5 ps at SS on the capture outputs
+of the ECO revision (setup slack 184.5 ps with it, 165.0 ps without), and
+13.8 ps on the defect outputs and 11.2 ps on ``pixel_ready`` of the base. It
+applies to hold alike. The worst slack of the defect and pixel streams lies
+on their inputs, which get no credit.
+
 4. Revisions
 ============
 
@@ -54,19 +107,99 @@ the same x as the south span. The ECO revision moves the north span 60 um
 east and tightens the defect stream and capture budgets to 470 ps. The west,
 east and south pins, the clock trees and the die are the same in both.
 
+4.1 Pin map
+-----------
+
+Signal pins lie on M4 on the west and east edges and on M5 on the south and
+north edges. The spans of each interface are listed below.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin pin map
+   :end-before: .. end pin map
+
+The capture bits of both spans are in the order below, so that each bit
+runs straight from south to north in the base revision.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin capture order
+   :end-before: .. end capture order
+
+The abstract blocks M1 to M7 over the whole die, so the top routes over the
+block on M8 and M9 only.
+
 5. Power
 ========
 
-VDD and VSS are M7 vertical straps, which are the block's supply pins. The
-static IR drop inside the block is held within 3% of the supply per rail, with
-3 mW for each 256x64 memory and 2 mW for each other memory. The drops of the
-block and the top add, so the top's share of the chip's budget is what the
-block's measured drop leaves.
+VDD and VSS are M7 vertical straps, which are the block's supply pins. They
+are listed below.
 
-6. Hand-off views
+.. include:: integration_tables.rst
+   :start-after: .. begin supply pins
+   :end-before: .. end supply pins
+
+The static IR drop inside the block is held within 3% of the supply per rail,
+with 3 mW for each 256x64 memory and 2 mW for each other memory. The measured
+drop of each rail is listed below.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin drop
+   :end-before: .. end drop
+
+The drops of the block and the top add, so the top's share of the 3% per rail
+must leave room for the block's drop above. The memories' power is what their
+Liberty and the figures above assume, not a characterized value, so power and
+drop are estimates.
+
+6. Scan
+=======
+
+In shift mode ``scan_en`` is high, the resets are held inactive and both
+clocks run at the shift frequency. Each chain shifts on the clock of its
+domain. The chains are listed below.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin scan
+   :end-before: .. end scan
+
+Every port has a budget of 3.0 ns in shift mode, 30% of the shift period.
+``make check-scan`` shifts a pattern through every chain of the placed
+netlist in simulation.
+
+7. Hand-off views
 =================
 
 ``make views`` writes the GDS, LEF, Liberty per corner, netlist, SPEF and SDC
 of each revision into ``build/views/``. Each Liberty view is written in a
 session with one corner loaded, from constraints without the port driver,
-so that the fast view keeps the fast clock-to-output times.
+so that the fast view keeps the fast clock-to-output times. The table lists
+what each view is made from and what checked it.
+
+=========  ===============================  ==========================================
+View       Made from                        Checked by
+=========  ===============================  ==========================================
+GDS        routed DEF merged with the kit   sign-off drc and lvs of the revision, on
+           cells' GDS                       this file (section 5)
+LEF        final layout, abstract writer    ``make check-views``: size, pin names,
+                                            layers and places against the final DEF,
+                                            supply pins against its M7 straps, and
+                                            the ECO's pins against the base's
+Liberty    final layout with the SPEF       ``make check-views``: worst setup and
+           view, one corner a session,      hold of each port group at SS, FF and
+           functional mode                  TT within 5 ps of the flat timing
+Netlist    final layout without the         nothing beyond being written from the
+           physical-only cells              same database as the DEF
+SPEF       final DEF, OpenRCX with the      used by the flat timing of
+           platform's rules, as sign-off    ``make check-views``; the same file
+           extracts it (``final.spef``)     serves SS, FF and TT
+SDC        the revision's constraints as    ``make check-views``: each clock's
+           read on the final layout         reference register within 5 ps of the
+                                            mean arrival at every corner
+=========  ===============================  ==========================================
+
+The following was not checked. The memories have a typical timing view only,
+which every corner uses with a 10% derate, so paths through them are
+estimates in every view. Their power is assumed, so the power and drop of
+section 5 are estimates. The Liberty view models the functional mode only,
+with ``scan_en`` low, and leaves out the crossing bounds between the clocks,
+which no port path passes. The netlist view is
+not compared with the layout or the RTL by any check.

@@ -17,8 +17,19 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 # Each corner's views are written in a session that holds that corner
 # alone. With several corners loaded, a timing model takes the slow
 # clock-to-output for every corner.
-foreach file [corner_libraries [expr {$corner eq "" ? "SS" : $corner}]] {
-  read_liberty $file
+# The netlist session holds every corner, so that the SDC view's
+# reference register is the one nearest the mean at all three.
+if {$corner eq ""} {
+  define_corners SS FF TT
+  foreach view_corner {SS FF TT} {
+    foreach file [corner_libraries $view_corner] {
+      read_liberty -corner $view_corner $file
+    }
+  }
+} else {
+  foreach file [corner_libraries $corner] {
+    read_liberty $file
+  }
 }
 read_db $layout
 
@@ -31,6 +42,9 @@ set model_sdc $view_dir/timing_model.sdc
 # ------------------------------------------------------------------
 
 if {$corner eq ""} {
+  # The budgets' reference register is taken nearest the mean arrival as
+  # extracted, so the parasitics come first
+  read_spef $::env(SFD_VIEW_SPEF)
   read_sdc $sdc_file
 
   # Cells without a signal pin (taps, fill and decap) stay out of the netlist
@@ -48,7 +62,18 @@ if {$corner eq ""} {
   write_verilog -remove_cells [dict keys $physical] $view_dir/$top.v
 
   write_abstract_lef -bloat_occupied_layers $view_dir/$top.lef
-  write_sdc -digits 4 $view_dir/$top.sdc
+  # With three corners loaded the port drivers name the SS library. The
+  # view names the cell alone, so that a top finds it at any corner.
+  write_sdc -digits 4 $view_dir/$top.sdc.corners
+  set source [open $view_dir/$top.sdc.corners]
+  set text [read $source]
+  close $source
+  set named [regsub -all -line {^(\s*set_driving_cell\M.*) -library \S+} $text {\1} text]
+  set target [open $view_dir/$top.sdc w]
+  puts -nonewline $target $text
+  close $target
+  file delete $view_dir/$top.sdc.corners
+  puts "views: $named port drivers no longer name a library"
 
   # The timing models are written from the constraints without the port
   # drivers. A driver given here would be counted into every arc of the
@@ -70,15 +95,12 @@ if {$corner eq ""} {
   }
   puts "views: netlist, abstract and constraints of $layout, $dropped driver lines left out of $model_sdc"
 } else {
-  # Parasitics and timing model of the corner
+  # Timing model of the corner, on the parasitics that sign-off extracts
   read_sdc $model_sdc
-  source $rc_file
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $view_dir/${top}_$corner.spef
-  read_spef $view_dir/${top}_$corner.spef
+  read_spef $::env(SFD_VIEW_SPEF)
 
   write_timing_model -library_name ${top}_$corner $view_dir/${top}_$corner.lib
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
-  puts "views: $corner model and parasitics of $layout"
+  puts "views: $corner model of $layout"
 }
