@@ -205,6 +205,12 @@ equiv: $(BUILD)/equiv/netlist.v
 ci:
 	scripts/ci.sh
 
+# Both revisions from a clean build to their sign-off verdicts, with the
+# project's own checks
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
+
 # ------------------------------------------------------------------
 # The project's own checks, the ECO revision and the hand-off views
 # ------------------------------------------------------------------
