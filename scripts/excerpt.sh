@@ -6,7 +6,8 @@
 # usage: scripts/excerpt.sh LOG RUN_DIR "WHAT WAS RUN" > runs/excerpts/NAME.txt
 #
 # Keeps each check's verdict line, the survivors and the incomplete
-# proofs, the verdict and figures, and the worst drop of each supply.
+# proofs, the verdict and figures, the worst drop of each supply, and
+# the five worst setup and hold paths.
 
 set -euo pipefail
 log=$1
@@ -27,3 +28,4 @@ if [ ${#drops[@]} -gt 0 ]; then
     grep -E '^(Worstcase IR drop|Percentage drop)' "$file" | sed "s/^/$net: /"
   done
 fi
+scripts/worst_paths.py "$run" 5
