@@ -46,17 +46,39 @@ def paths(report):
         yield float(slack.group(1)) * 1000.0, start, end.group(1), unit, max(depth, 0)
 
 
+def exact_slacks(table, side):
+    """Slacks in ps of each endpoint from the run's sta.tsv, which keeps
+    six digits where the report keeps four."""
+    found = {}
+    for line in open(table):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "slack" and fields[1] == side:
+            end = fields[5].rsplit("/", 1)[0] if "/" in fields[5] else fields[5]
+            found.setdefault(end, []).append(float(fields[4]) * 1000.0)
+    if not found:
+        raise SystemExit(f"worst_paths: no {side} slack in {table}")
+    return found
+
+
 def main():
     if len(sys.argv) < 2:
         raise SystemExit(__doc__)
     run = sys.argv[1]
     count = int(sys.argv[2]) if len(sys.argv) > 2 else 5
-    for title, report in (("setup at SS, func", f"{run}/timing/func/SS/setup.rpt"),
-                          ("hold at FF, func", f"{run}/timing/func/FF/hold.rpt")):
-        found = sorted(paths(report))[:count]
+    for title, corner, report, side in (("setup at SS, func", "SS", "setup.rpt", "max"),
+                                        ("hold at FF, func", "FF", "hold.rpt", "min")):
+        folder = f"{run}/timing/func/{corner}"
+        exact = exact_slacks(f"{folder}/sta.tsv", side)
+        found = []
+        for slack, start, end, unit, depth in paths(f"{folder}/{report}"):
+            near = min(exact.get(end, []), key=lambda value: abs(value - slack), default=None)
+            if near is None or abs(near - slack) > 0.06:
+                raise SystemExit(f"worst_paths: {end} has no matching slack in {folder}/sta.tsv")
+            found.append((near, start, end, unit, depth))
+        found = sorted(found)[:count]
         print(f"# worst {title}: slack ps, depth, unit, start -> end")
         for slack, start, end, unit, depth in found:
-            print(f"{slack:8.1f}  {depth:3d}  {unit:<12s} {start} -> {end}")
+            print(f"{slack:8.2f}  {depth:3d}  {unit:<12s} {start} -> {end}")
 
 
 main()
