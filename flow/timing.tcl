@@ -15,7 +15,30 @@ set sdc    $::env(SFD_TIMING_SDC)
 set corner $::env(SFD_TIMING_CORNER)
 set report $::env(SFD_TIMING_REPORT)
 
+# The clock gate's clock arc holds only while its enable or test enable
+# is high, so with scan_en held at 1 the timer would pass no edge through
+# it and leave the gated registers unclocked. A run-time copy of each
+# library drops that condition.
+set liberty_dir $build_dir/liberty
+file mkdir $liberty_dir
 foreach file [corner_libraries $corner] {
+  if {[string match *.gz $file]} {
+    set source [open $file rb]
+    set text [zlib gunzip [read $source]]
+  } else {
+    set source [open $file]
+    set text [read $source]
+  }
+  close $source
+  set dropped [regsub -all -line {^\s*when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)";\s*$} $text {} text]
+  if {$dropped} {
+    set file $liberty_dir/[file rootname [file tail $file]].lib
+    set target [open $file.[pid] w]
+    puts -nonewline $target $text
+    close $target
+    file rename -force $file.[pid] $file
+    puts "timing: $dropped clock gate conditions dropped in [file tail $file]"
+  }
   read_liberty $file
 }
 read_lef $tech_lef
