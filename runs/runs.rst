@@ -6,14 +6,35 @@
 Runs
 ====
 
-The table lists each run that decided something, with its record.
+The table lists every run that decided something, failed and stopped runs
+included, with the stage it reached. WNS and TNS are setup slack at SS and
+hold is the worst hold slack at FF, all in ps, from sign-off where the run
+reached it and from the flow otherwise. Overflow is that of the global
+route, DRC the router's and sign-off's violations, and area the standard
+cell area. A dash marks a figure that the stage does not have, and "nk" a
+figure that was not kept.
 
-======  ==========================================  =====================================
-Run     Record                                      Decision
-======  ==========================================  =====================================
-001     ``001-first-synthesis.rst``                 ``TRANSFORM_WIDTH`` 16, 44,365 cells
-002     ``002-placement-vt.rst``                    RVT barred in synthesis and placement
-003     ``003-equivalence.rst``                     reset and scan held for the proof
-004     ``004-first-full-pass.rst``                 IR drop at the corner memory open
-005     ``005-grid-and-freeze.rst``                 M7 over narrow memories; RTL freeze
-======  ==========================================  =====================================
+=======  =====  ====================  ======  ====  ======  ========  ===  ========  ==========================================
+Run      Rec.   Stage reached         WNS     TNS   Hold    Overflow  DRC  Area um2  Decision
+=======  =====  ====================  ======  ====  ======  ========  ===  ========  ==========================================
+synth    001    synthesis             nk      nk    \-      \-        \-   nk        ``TRANSFORM_WIDTH`` 16, 44,365 cells
+place0   002    placement             -260    nk    \-      \-        \-   nk        RVT free: failed setup; RVT barred
+place1   002    placement             +2.8    0     \-      \-        \-   nk        placement met timing, 53.3% utilization
+eq0      003    equivalence           \-      \-    \-      \-        \-   \-        undecided (exit 2); reset and scan held
+eq1      003    equivalence           \-      \-    \-      \-        \-   \-        equivalent (exit 0), synthesis and placed
+layout1  004    sign-off, no bench    +36.1   0     +3.0    nk        0    nk        IR drop 7.11% / 3.52% failed
+ir0      004    sign-off, IR only     \-      \-    \-      \-        \-   \-        drop of ``layout1`` at the record queue
+ir1      004    sign-off, IR only     +26.6   nk    nk      nk        nk   nk        M5 macro grid at 1.35 um: VDD 5.74%
+eco0     005    sign-off of the ECO   +14.0   0     +3.0    nk        0    9,564     passed but the drop (7.11%); no bench
+eco1     005    stopped               \-      \-    \-      \-        \-   \-        out of memory with two gate-level builds
+lay2     005    sign-off, no bench    +37.7   0     +4.7    nk        nk   nk        M7 offset 8.0 and M5 macro grid: VDD 1.59%
+sfd      005    complete sign-off     +35.0   0     +1.58   0         0    9,496     SIGNOFF PASS, 28 passed, record written
+sfd_eco  005    complete sign-off     +16.7   0     +1.57   0         0    9,515     SIGNOFF PASS, 29 passed
+release  005    release sign-off      +35.0   0     +1.58   0         0    9,496     SIGNOFF PASS, 29 passed, record within 2%
+sfd-trm  006    complete sign-off     +35.0   0     +7.36   0         0    9,624     SIGNOFF PASS, 29 passed, hold trimmed
+eco-trm  006    complete sign-off     +14.9   0     +7.43   0         0    9,644     SIGNOFF PASS, 30 passed, ECO on the trim
+retimed  007    ``rtl`` check only    \-      \-    \-      \-        \-   \-        2,208 open points: no ``[[retimed]]``
+=======  =====  ====================  ======  ====  ======  ========  ===  ========  ==========================================
+
+Each run's record is ``runs/NNN-*.rst`` with the number in the second
+column. The excerpts of the complete runs are in ``runs/excerpts/``.
