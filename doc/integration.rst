@@ -42,7 +42,7 @@ the layout and runs that they were measured on.
 
 The ECO revision keeps the base's clock cells, and its mean arrivals differ
 from the base's by at most 0.1 ps (``make check-views`` on the views of the
-layout of commit 21c6e5f).
+layouts of runs ``sfd-trm`` and ``eco-trm``).
 
 3. Port timing
 ==============
@@ -85,19 +85,18 @@ Output          min    zero minus its late arrival
 The view's setup and hold arcs already carry the 5% derates, and its
 clock-to-output arcs carry none, so the top's own derates must apply to the
 block's instance as they do to its other cells. Timed this way, every port
-group agrees with the flat timing of the routed layout within 0.9 ps at SS,
-FF and TT in both revisions (``make check-views`` on the views of the layout
-of commit 21c6e5f).
+group agrees with the flat timing of the routed layout within 1.0 ps at SS,
+FF and TT in both revisions (``make check-views`` on the views of the
+layouts of runs ``sfd-trm`` and ``eco-trm``).
 
 Note that the flat timing of the block credits the clock path that an
 output's launching register shares with the budget's reference register,
 which is a register inside the block. A top's capturing register shares no
 tree inside the block, so it gets no such credit, and sees the output slack
-of the Liberty view. The credit reached 19.5 ps at SS on the capture outputs
-of the ECO revision (setup slack 184.5 ps with it, 165.0 ps without), and
-13.8 ps on the defect outputs and 11.2 ps on ``pixel_ready`` of the base. It
-applies to hold alike. The worst slack of the defect and pixel streams lies
-on their inputs, which get no credit.
+of the Liberty view. The credit reached 19.8 ps at SS on the capture outputs
+of the ECO revision (setup slack 185.9 ps with it, 166.1 ps without), and
+14.6 ps on the hold of the base's capture outputs at SS. The worst slack of
+the defect and pixel streams lies on their inputs, which get no credit.
 
 4. Revisions
 ============
