@@ -24,46 +24,50 @@ version and the step it runs, is listed in [tools/README.rst](tools/README.rst).
 
 ## 1. Status
 
-The base revision is **signed off**: `signoff run signoff/sfd.toml --record`
-ended `SIGNOFF PASS sfd: 28 passed` on the layout built by `make finish` from
-commit 21c6e5f, with the bench of commit a260400 (run record
-[runs/005-grid-and-freeze.rst](runs/005-grid-and-freeze.rst), excerpt
-[runs/excerpts/sfd.txt](runs/excerpts/sfd.txt), figures in
-[runs/signoff.csv](runs/signoff.csv)). The ECO revision is signed off too:
-`signoff run signoff/sfd_eco.toml --record` ended `SIGNOFF PASS sfd_eco: 29
-passed` on the ECO of that layout (excerpt
-[runs/excerpts/sfd_eco.txt](runs/excerpts/sfd_eco.txt)), with setup +16.7 ps
-at SS and the 470 ps port budgets. `signoff/pending` is empty.
-A release run, `signoff run signoff/sfd.toml --release` at commit 9e23b14, ended
-`SIGNOFF PASS sfd: 29 passed`, its figures within 2% of the record (excerpt
-[runs/excerpts/sfd_release.txt](runs/excerpts/sfd_release.txt)).
+Both revisions are **signed off** on the layout built from commit 95b543c.
+`signoff run signoff/sfd.toml` ended `SIGNOFF PASS sfd: 29 passed` (run
+`sfd-trm`, excerpt [runs/excerpts/sfd_trim.txt](runs/excerpts/sfd_trim.txt))
+and `signoff run signoff/sfd_eco.toml` ended `SIGNOFF PASS sfd_eco: 30
+passed` on its ECO (run `eco-trm`, excerpt
+[runs/excerpts/sfd_eco_trim.txt](runs/excerpts/sfd_eco_trim.txt)). The run
+record is [runs/006-hold-correlation.rst](runs/006-hold-correlation.rst), and
+[runs/runs.rst](runs/runs.rst) lists every run. `signoff/pending` is empty.
 
 **RTL freeze** is declared at commit 21c6e5f. From here on an RTL change
 needs a reason from a report, a review or a failing test, recorded in `runs/`.
 
-The table gives the targets against those runs (`sfd`, `sfd_eco`) and the
-project's own checks on the same layouts.
+The clock is limited by the column engine's twiddle products
+(`u_column.u_fft.u_twiddle.re_product_2`, about 20 cells deep) at +35.0 ps in
+the base. In the ECO revision the defect stream's `defect_ready` into the
+record queue's clock gates comes first, at +14.9 ps under the 470 ps budget.
+A faster speed grade or the next ECO starts from these paths.
+
+The table gives the targets against those runs and the project's own checks
+on the same layouts.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 943 ps | 943 ps | sfd |
-| Setup slack, SS, func / shift | >= 0 | +35.0 / +706 ps | sfd |
-| Hold slack, FF | >= 0 | +1.6 ps | sfd |
-| Clock skew, clk_core / clk_pix | <= 80 ps | 40.5 / 15.9 ps | own check-skew |
-| Synthesized cells | about 50,000 | 44,407 (`TRANSFORM_WIDTH` 16) | sfd |
-| Placed cells with scan, tree and repair | | 52,946 | sfd |
-| Die | 2:1 | 263.52 x 131.76 um | sfd |
-| Static IR drop, VDD / VSS | <= 3% | 1.14% / 1.59% | sfd |
-| Power at SS, workload | | 161.3 mW (139.1 mW memories) | sfd |
-| Router and DRC violations | 0 | 0 / 0 | sfd |
-| LVS, equivalence, crossings, gate-level runs | pass | pass | sfd |
-| Cycles per tile | <= 2048 | 2048 | sfd |
-| Bench runs | all pass | 12 of 12 | sfd |
-| Line / branch coverage | >= 90% | 100% / 99.77% | sfd |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 18 | sfd |
-| SLVT share of logic cells | <= 25% | 7.15% | own check-vt |
-| ECO cells added or moved | <= 2% | 0.50% (265 added, 0 moved) | sfd_eco, own check-eco |
-| ECO setup / hold slack | >= 0 | +16.7 / +1.6 ps | sfd_eco |
+| Clock `clk_core` | 943 ps | 943 ps | sfd-trm |
+| Setup slack at SS, func / shift | >= 0 | +35.00 / +706.7 ps | sfd-trm |
+| Hold slack at FF, func / shift | >= 0 | +7.36 / +7.36 ps | sfd-trm |
+| Flow's final timing against sign-off | | equal on the 5+5 worst ends | `make timing`, run 006 |
+| Clock skew, clk_core / clk_pix | <= 80 ps | 40.6 / 16.0 ps | own check-skew |
+| Synthesized cells | about 50,000 | 44,407 (`TRANSFORM_WIDTH` 16) | sfd-trm |
+| Placed cells with scan, tree and repair | | 55,148 | sfd-trm |
+| Starting utilization | 52% | 52.10% with scan | own check-floorplan |
+| Die, 2:1 | 34,100 to 35,400 um2 | 263.52 x 131.76 um, 34,721 um2 | sfd-trm (goals) |
+| Static IR drop, VDD / VSS | <= 3% | 1.14% / 1.59% | sfd-trm |
+| Power at SS, workload | | 161.3 mW (139.1 mW memories) | sfd-trm |
+| Router and DRC violations | 0 | 0 / 0 | sfd-trm |
+| LVS, equivalence, crossings, gate-level runs | pass | pass | sfd-trm |
+| Cycles per tile | <= 2048 | 2048 | sfd-trm |
+| Bench runs | all pass | 12 of 12 | sfd-trm |
+| Line / branch coverage | >= 90% | 100% / 99.77% | sfd-trm |
+| Mutants caught, all / control | 85% / 70% | 100% / 90% | sfd-trm |
+| SLVT share of logic cells | <= 25% | 6.87% | own check-vt |
+| ECO cells added or moved | <= 2% | 0.47% (262 added, 0 moved) | eco-trm, own check-eco |
+| ECO setup / hold slack | >= 0 (setup >= +10 ps asked) | +14.93 / +7.43 ps | eco-trm |
+| Views against the layouts | 5 ps | within 1.0 ps, pins equal | own check-views |
 
 ## 2. Open items and known weaknesses
 
@@ -77,11 +81,23 @@ project's own checks on the same layouts.
   at the outputs, no legal input reaches either. This is not proved.
 - **Uncovered branch.** The then arm of `sfd_detector.sv:206` is reached by
   no run.
-- **Equivalence.** The `rtl` check proves all but 356 of 51,093 compare
-  points and checks those over 20,000 random cycles; both equivalence checks
-  compare with `scan_en` at 0, and not the scan outputs.
-- **Hold margin.** Hold slack at FF is +1.6 ps in the signed-off run. A top
-  that times the block flat may see a few picoseconds less.
+- **Equivalence.** The `rtl` check proves all but 357 of 51,093 compare
+  points. They are the upper bits of the product registers, which synthesis
+  builds in radix-4 digits that the check's reference does not share, and
+  they pass 64 random runs of 20,000 cycles (run 007). The project's own
+  proof of the synthesized and placed netlists against the RTL passes from
+  reset with every output and memory pin compared, but does not pair
+  registers. All checks compare with `scan_en` at 0, and not the scan
+  outputs.
+- **Output slack for a top.** The flat timing credits the clock path that an
+  output's register shares with the budgets' reference register inside the
+  block. A top gets no such credit. On the capture outputs it reaches
+  19.8 ps at SS in the ECO revision (`doc/integration.rst`, section 3.1).
+- **Hold margin.** Hold slack at FF is +7.36 ps in the base and +7.43 ps in
+  the ECO. A top that times the block flat may see a few picoseconds less.
+- **Router's figures.** The router's own extraction and the reports that it
+  writes (`final_summary.txt`) read clock nets 5 to 8% lighter than sign-off,
+  so they are not the flow's final timing; `make timing` is.
 - **Memory models.** The memories have typical timing views only, and their
   power is what Liberty and `power.macro_mw` state, so paths through them,
   power and drop are estimates.
@@ -90,22 +106,31 @@ project's own checks on the same layouts.
 
 The tools that the project needs are the synthesis, layout, simulation and
 equivalence tools of [tools/README.rst](tools/README.rst), OpenROAD for the
-picture, KLayout for the GDS merge, Verilator, and the sign-off command
-`signoff`, which judges the result.
+extraction, the final timing and the picture, KLayout for the GDS merge,
+Verilator, and the sign-off command `signoff`, which judges the result.
+Only its `SIGNOFF PASS` signs a level off.
 
 | Command | Result |
 |---|---|
+| `make signoff` | both revisions from a clean build, their own checks, and both sign-off runs (about 80 minutes) |
 | `make finish` | synthesis to GDS and `doc/layout.png` in `build/sfd/` (about 5 minutes on 8 threads) |
+| `make timing` | the final timing of each mode and corner, as sign-off times it |
 | `make eco check-eco` | the ECO revision in `build/eco/` and its own limits |
-| `make views` | GDS, LEF, netlist, SDC, and Liberty and SPEF per corner |
+| `make views check-views` | GDS, LEF, netlist, SDC, and Liberty and SPEF per corner, checked against the layouts |
+| `make integration-tables` | the measured tables of the integration notes |
 | `make checks checks-fail` | scan shift, four-state, skew and Vt checks, and each on its bad case |
 | `make equiv` | the placed netlist against the RTL |
 | `signoff run signoff/sfd.toml` | the whole sign-off of the base revision |
 | `signoff run signoff/sfd_eco.toml` | the whole sign-off of the ECO revision |
-| `scripts/excerpt.sh LOG RUN_DIR TEXT` | a short excerpt of a sign-off run for `runs/excerpts/` |
+| `scripts/excerpt.sh LOG RUN_DIR TEXT` | a short excerpt of a sign-off run, with its worst paths, for `runs/excerpts/` |
 
 Each stage writes a content stamp of its inputs and is redone only when one
 of them changes. `build/` may be a link to a folder elsewhere.
+
+`make signoff` prints one line a step with its verdict and ends with a
+summary line. It exits non-zero if any step fails or cannot run, and passes
+`SIGNOFF_FLAGS` (such as `--record` or `--release`) to both sign-off runs.
+The design is signed off when one such run, from a clean checkout, passes.
 
 ## 4. Testing
 
