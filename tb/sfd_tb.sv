@@ -1017,7 +1017,7 @@ module sfd_tb;
     sfd_item_t writes2 [$];
     sfd_channel_model scratch;
     sfd_tile_result r;
-    int peak_min, strongest, t0, t1, t2, h0, h1;
+    int peak_min, strongest, t0, t1, t2, t3, h0, h1, h3, thr_max;
     bit saturated, boundary;
     sfd_pattern image;
     real rising, falling;
@@ -1048,7 +1048,7 @@ module sfd_tb;
 
     // thresholds equal to residual magnitudes, hit counts equal to the limits
     scratch = dry_run({stream, writes1, row1, row2});
-    for (int n = 0; n <= 7; n++) begin
+    for (int n = 0; n <= 8; n++) begin
       void'(scratch.tile_ready());
       r = scratch.compute_tile();
     end
@@ -1057,12 +1057,20 @@ module sfd_tb;
     t2 = magnitude_rank(scratch.results[7], 0);
     h0 = hits_above(scratch.results[5], t0);
     h1 = hits_above(scratch.results[6], t1);
+
+    // THR_MAX one below twice the threshold of tile (1,3), whose hits pass HIT_HIGH
+    t3 = magnitude_rank(scratch.results[8], h0 + 4);
+    h3 = hits_above(scratch.results[8], t3);
+    thr_max = 2 * t3 - 1;
     writes1.push_back(config_item(REG_THRESHOLD + 0, t0));
     writes1.push_back(config_item(REG_THRESHOLD + 1, t1));
     writes1.push_back(config_item(REG_THRESHOLD + 2, t2));
+    writes1.push_back(config_item(REG_THRESHOLD + 3, t3));
+    writes1.push_back(config_item(REG_THR_MAX, thr_max));
     writes1.push_back(config_item(REG_HIT_HIGH, h0));
     writes1.push_back(config_item(REG_HIT_LOW, h1));
-    $display("limits: PEAK_MIN %0d, thresholds %0d %0d %0d, HIT_HIGH %0d, HIT_LOW %0d", peak_min, t0, t1, t2, h0, h1);
+    $display("limits: PEAK_MIN %0d, thresholds %0d %0d %0d %0d, HIT_HIGH %0d, HIT_LOW %0d, THR_MAX %0d",
+             peak_min, t0, t1, t2, t3, h0, h1, thr_max);
 
     // gains above unity saturate the inverse transform
     writes2.push_back(config_item(REG_DC_GAIN, 65535));
@@ -1099,6 +1107,9 @@ module sfd_tb;
                && model.results[5].threshold_after == t0 && model.results[6].threshold_after == t1
                && model.results[7].hits == 0;
     require(boundary, "hit counts equal to HIT_HIGH and HIT_LOW, thresholds equal to residuals");
+    require(h3 > h0 && model.results[8].hits == h3 && model.results[8].threshold_used == t3
+            && model.results[8].threshold_after == thr_max,
+            "a raised threshold of tile (1,3) limited to THR_MAX, one below its double");
     saturated = 0;
     foreach (model.results[n])
       if (model.results[n].row == 2)
