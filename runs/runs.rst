@@ -33,6 +33,8 @@ sfd_eco  005    complete sign-off     +16.7   0     +1.57   0         0    9,515
 release  005    release sign-off      +35.0   0     +1.58   0         0    9,496     SIGNOFF PASS, 29 passed, record within 2%
 sfd-trm  006    complete sign-off     +35.0   0     +7.36   0         0    9,624     SIGNOFF PASS, 29 passed, hold trimmed
 eco-trm  006    complete sign-off     +14.9   0     +7.43   0         0    9,644     SIGNOFF PASS, 30 passed, ECO on the trim
+ms1      008    ``make signoff``      +35.0   0     +7.36   0         0    9,624     all 20 steps pass; record written
+ms1 eco  008    ``make signoff``      +14.9   0     +7.44   0         0    9,644     SIGNOFF PASS sfd_eco, 28 passed
 retimed  007    ``rtl`` check only    \-      \-    \-      \-        \-   \-        2,208 open points: no ``[[retimed]]``
 =======  =====  ====================  ======  ====  ======  ========  ===  ========  ==========================================
 

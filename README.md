@@ -24,13 +24,17 @@ version and the step it runs, is listed in [tools/README.rst](tools/README.rst).
 
 ## 1. Status
 
-Both revisions are **signed off** on the layout built from commit 95b543c.
-`signoff run signoff/sfd.toml` ended `SIGNOFF PASS sfd: 29 passed` (run
-`sfd-trm`, excerpt [runs/excerpts/sfd_trim.txt](runs/excerpts/sfd_trim.txt))
-and `signoff run signoff/sfd_eco.toml` ended `SIGNOFF PASS sfd_eco: 30
-passed` on its ECO (run `eco-trm`, excerpt
-[runs/excerpts/sfd_eco_trim.txt](runs/excerpts/sfd_eco_trim.txt)). The run
-record is [runs/006-hold-correlation.rst](runs/006-hold-correlation.rst), and
+Both revisions are **signed off** by `make signoff`. Run `ms1`, in a fresh
+clone of commit 2894e37 with an empty `build/`, rebuilt both revisions,
+passed all 20 steps (the project's own checks with their bad cases, and
+`SIGNOFF PASS sfd: 27 passed` and `SIGNOFF PASS sfd_eco: 28 passed`) in 1 h
+08 min, and wrote [runs/signoff.csv](runs/signoff.csv) (record
+[runs/008-make-signoff.rst](runs/008-make-signoff.rst), excerpts
+[runs/excerpts/sfd.txt](runs/excerpts/sfd.txt) and
+[runs/excerpts/sfd_eco.txt](runs/excerpts/sfd_eco.txt)). Its layouts are
+byte for byte those of runs `sfd-trm` and `eco-trm` (commit 95b543c), whose
+hold repair on sign-off's parasitics is recorded in
+[runs/006-hold-correlation.rst](runs/006-hold-correlation.rst).
 [runs/runs.rst](runs/runs.rst) lists every run. `signoff/pending` is empty.
 
 **RTL freeze** is declared at commit 21c6e5f. From here on an RTL change
@@ -42,45 +46,53 @@ the base. In the ECO revision the defect stream's `defect_ready` into the
 record queue's clock gates comes first, at +14.9 ps under the 470 ps budget.
 A faster speed grade or the next ECO starts from these paths.
 
-The table gives the targets against those runs and the project's own checks
-on the same layouts.
+The table gives the targets against run `ms1`, the sign-off figures and the
+project's own checks of the same `make signoff`.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 943 ps | 943 ps | sfd-trm |
-| Setup slack at SS, func / shift | >= 0 | +35.00 / +706.7 ps | sfd-trm |
-| Hold slack at FF, func / shift | >= 0 | +7.36 / +7.36 ps | sfd-trm |
-| Flow's final timing against sign-off | | equal on the 5+5 worst ends | `make timing`, run 006 |
-| Clock skew, clk_core / clk_pix | <= 80 ps | 40.6 / 16.0 ps | own check-skew |
-| Synthesized cells | about 50,000 | 44,407 (`TRANSFORM_WIDTH` 16) | sfd-trm |
-| Placed cells with scan, tree and repair | | 55,148 | sfd-trm |
-| Starting utilization | 52% | 52.10% with scan | own check-floorplan |
-| Die, 2:1 | 34,100 to 35,400 um2 | 263.52 x 131.76 um, 34,721 um2 | sfd-trm (goals) |
-| Static IR drop, VDD / VSS | <= 3% | 1.14% / 1.59% | sfd-trm |
-| Power at SS, workload | | 161.3 mW (139.1 mW memories) | sfd-trm |
-| Router and DRC violations | 0 | 0 / 0 | sfd-trm |
-| LVS, equivalence, crossings, gate-level runs | pass | pass | sfd-trm |
-| Cycles per tile | <= 2048 | 2048 | sfd-trm |
-| Bench runs | all pass | 12 of 12 | sfd-trm |
-| Line / branch coverage | >= 90% | 100% / 99.77% | sfd-trm |
-| Mutants caught, all / control | 85% / 70% | 100% / 90% | sfd-trm |
-| SLVT share of logic cells | <= 25% | 6.87% | own check-vt |
-| ECO cells added or moved | <= 2% | 0.47% (262 added, 0 moved) | eco-trm, own check-eco |
-| ECO setup / hold slack | >= 0 (setup >= +10 ps asked) | +14.93 / +7.43 ps | eco-trm |
-| Views against the layouts | 5 ps | within 1.0 ps, pins equal | own check-views |
+| Clock `clk_core` | 943 ps | 943 ps | ms1 |
+| Setup slack at SS, func / shift | >= 0 | +35.00 / +706.7 ps | ms1 |
+| Hold slack at FF, func / shift | >= 0 | +7.36 / +7.36 ps | ms1 |
+| Flow's final timing against sign-off | | equal on the 5+5 worst ends | ms1 final-timing, run 006 |
+| Clock skew, clk_core / clk_pix | <= 80 ps | 40.6 / 16.0 ps | ms1, own check-skew |
+| Synthesized cells | about 50,000 | 44,407 (`TRANSFORM_WIDTH` 16) | ms1 |
+| Placed cells with scan, tree and repair | | 55,148 | ms1 |
+| Starting utilization | 52% | 52.10% with scan | ms1, own check-floorplan |
+| Die, 2:1 | 34,100 to 35,400 um2 | 263.52 x 131.76 um, 34,721 um2 | ms1 (goals) |
+| Static IR drop, VDD / VSS | <= 3% | 1.14% / 1.59% | ms1 |
+| Power at SS, workload | | 161.3 mW (139.1 mW memories) | ms1 |
+| Router and DRC violations | 0 | 0 / 0 | ms1 |
+| LVS, equivalence, crossings, gate-level runs | pass | pass | ms1 |
+| Cycles per tile | <= 2048 | 2048 | ms1 |
+| Bench runs | all pass | 12 of 12 | ms1 |
+| Line / branch coverage | >= 90% | 100% / 99.77%, 100% / 100% with the `THR_MAX` case | ms1; bench, coverage and mutants checks of the next bench |
+| Mutants caught, all / control | 85% / 70% | 100% / 90% | ms1 |
+| SLVT share of logic cells | <= 25% | 6.87% | ms1, own check-vt |
+| ECO cells added or moved | <= 2% | 0.47% (262 added, 0 moved) | ms1 (ECO), own check-eco |
+| ECO setup / hold slack | >= 0 (setup >= +10 ps asked) | +14.93 / +7.43 ps | ms1 (ECO) |
+| Views against the layouts | 5 ps | within 1.0 ps, pins equal | ms1, own check-views |
 
 ## 2. Open items and known weaknesses
 
-- **Surviving mutants.** Two control mutants survive. Mutant 95 inverts
-  `g2_req` in the tracker's second-request compare
-  (`sfd_peak_tracker.sv:536`); it only stops two bins of a pair from sharing
-  one mask read. Mutant 106 holds `accept` at 1 in the header load of queue
-  slot 25 (`sfd_record_queue.sv:107`); that slot is free, or already copied
-  to the output register, whenever its header follows the push inputs. By
-  reading the RTL, and by probes over every bench run that saw no difference
-  at the outputs, no legal input reaches either. This is not proved.
-- **Uncovered branch.** The then arm of `sfd_detector.sv:206` is reached by
-  no run.
+- **Surviving mutants.** Two control mutants survive. Both change only
+  state inside the design, and the bench may not look inside it (the design
+  check fails any hierarchical reference or bind in the bench), so no bench
+  run can catch them. Mutant 95 inverts `g2_req` in the tracker's
+  second-request compare (`sfd_peak_tracker.sv:536`). The second bin of each
+  conjugate pair then reads its mask word again instead of sharing the first
+  read. The word is the same and no write comes between the two reads,
+  because every mask rewrite starts at a fixed point of the tile period and
+  ends within 20 cycles, in cycles without gain requests. Bench runs of an
+  instrumented copy of the tracker with this mutant saw no mask write in a
+  request cycle and no change at the outputs. This is not proved. Mutant 106
+  holds `accept` at 1 in the header load of queue slot 25
+  (`sfd_record_queue.sv:107`), so the slot's header follows the push inputs
+  while the write pointer waits there. A k-induction proof of an annotated
+  copy of the queue alone, for any inputs after a reset with `scan_en` low,
+  showed that the slot is then free or its record already in the output
+  register, so the changed header never reaches `defect_data`. That proof was
+  run outside the repository and is not kept or rerun here.
 - **Equivalence.** The `rtl` check proves all but 357 of 51,093 compare
   points. They are the upper bits of the product registers, which synthesis
   builds in radix-4 digits that the check's reference does not share, and
