@@ -18,7 +18,9 @@ what=$3
 grep -q '^SIGNOFF ' "$log" || { echo "excerpt: $log has no verdict line" >&2; exit 1; }
 
 echo "# Excerpt of $what, written by scripts/excerpt.sh from its log"
-grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|figures)|^ +(fail|error) |survivor|not a full proof' "$log"
+# The lock folder's path outside the working copy is replaced by its name
+grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|figures)|^ +(fail|error) |survivor|not a full proof' "$log" \
+  | sed -E 's#(\.\./)+[A-Za-z_-]+/lock#the lock folder#g'
 shopt -s nullglob
 drops=("$run"/ir/*.log)
 if [ ${#drops[@]} -gt 0 ]; then
