@@ -18,9 +18,9 @@ what=$3
 grep -q '^SIGNOFF ' "$log" || { echo "excerpt: $log has no verdict line" >&2; exit 1; }
 
 echo "# Excerpt of $what, written by scripts/excerpt.sh from its log"
-# The lock folder's path outside the working copy is replaced by its name
+# The lock folder's path outside the working copy is given in words
 grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|figures)|^ +(fail|error) |survivor|not a full proof' "$log" \
-  | sed -E 's#(\.\./)+[A-Za-z_-]+/lock#the lock folder#g'
+  | sed -E 's#(\.\./)+[A-Za-z_-]+/lock#lock folder beside the project#g'
 shopt -s nullglob
 drops=("$run"/ir/*.log)
 if [ ${#drops[@]} -gt 0 ]; then
