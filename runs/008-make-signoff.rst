@@ -58,7 +58,7 @@ Power at SS, workload       161.34 mW       161.77 mW
 ==========================  ==============  ==============
 
 Excerpts with the five worst paths of each revision are in
-``runs/excerpts/sfd.txt`` and ``runs/excerpts/sfd_eco.txt``. The base is
+``runs/excerpts/ms1-sfd.txt`` and ``runs/excerpts/ms1-sfd_eco.txt``. The base is
 limited by the column engine's twiddle products (``u_column.u_fft.u_twiddle``,
 19 to 24 cells from the factor and operand registers). The ECO is limited by
 ``defect_ready`` into the record queue's clock gates and occupancy count,

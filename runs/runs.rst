@@ -35,6 +35,9 @@ sfd-trm  006    complete sign-off     +35.0   0     +7.36   0         0    9,624
 eco-trm  006    complete sign-off     +14.9   0     +7.43   0         0    9,644     SIGNOFF PASS, 30 passed, ECO on the trim
 ms1      008    ``make signoff``      +35.0   0     +7.36   0         0    9,624     all 20 steps pass; record written
 ms1 eco  008    ``make signoff``      +14.9   0     +7.44   0         0    9,644     SIGNOFF PASS sfd_eco, 28 passed
+rel1     009    ``make signoff``      +35.0   0     +7.36   0         0    9,624     release 1.0, SIGNOFF PASS sfd, 29 passed
+rel1 eco 009    ``make signoff``      +14.9   0     +7.43   0         0    9,644     release 1.0, SIGNOFF PASS sfd_eco, 30 passed
+ci       009    ``.ci/run``           \-      \-    \-      \-        \-   \-        5 passed, 0 failed on commit 551579e
 retimed  007    ``rtl`` check only    \-      \-    \-      \-        \-   \-        2,208 open points: no ``[[retimed]]``
 =======  =====  ====================  ======  ====  ======  ========  ===  ========  ==========================================
 

@@ -24,14 +24,24 @@ version and the step it runs, is listed in [tools/README.rst](tools/README.rst).
 
 ## 1. Status
 
+**Release 1.0 is signed off at commit 551579e.** On that commit, in a fresh
+clone, `make signoff SIGNOFF_FLAGS=--release` (run `rel1`) passed all 20
+steps in 1 h 08 min with `SIGNOFF PASS sfd: 29 passed` and `SIGNOFF PASS
+sfd_eco: 30 passed`, each with its figures within 2% of the record, and
+`.ci/run` ended `5 passed, 0 failed` (record
+[runs/009-release-1.0.rst](runs/009-release-1.0.rst), excerpts
+[runs/excerpts/rel1-sfd.txt](runs/excerpts/rel1-sfd.txt) and
+[runs/excerpts/rel1-sfd_eco.txt](runs/excerpts/rel1-sfd_eco.txt)).
+What stays open is listed in section 2.
+
 Both revisions are **signed off** by `make signoff`. Run `ms1`, in a fresh
 clone of commit 2894e37 with an empty `build/`, rebuilt both revisions,
 passed all 20 steps (the project's own checks with their bad cases, and
 `SIGNOFF PASS sfd: 27 passed` and `SIGNOFF PASS sfd_eco: 28 passed`) in 1 h
 08 min, and wrote [runs/signoff.csv](runs/signoff.csv) (record
 [runs/008-make-signoff.rst](runs/008-make-signoff.rst), excerpts
-[runs/excerpts/sfd.txt](runs/excerpts/sfd.txt) and
-[runs/excerpts/sfd_eco.txt](runs/excerpts/sfd_eco.txt)). Its layouts are
+[runs/excerpts/ms1-sfd.txt](runs/excerpts/ms1-sfd.txt) and
+[runs/excerpts/ms1-sfd_eco.txt](runs/excerpts/ms1-sfd_eco.txt)). Its layouts are
 byte for byte those of runs `sfd-trm` and `eco-trm` (commit 95b543c), whose
 hold repair on sign-off's parasitics is recorded in
 [runs/006-hold-correlation.rst](runs/006-hold-correlation.rst).
@@ -47,7 +57,8 @@ record queue's clock gates comes first, at +14.9 ps under the 470 ps budget.
 A faster speed grade or the next ECO starts from these paths.
 
 The table gives the targets against run `ms1`, the sign-off figures and the
-project's own checks of the same `make signoff`.
+project's own checks of the same `make signoff`. Run `rel1` rebuilt the same
+layouts byte for byte and gave the same figures, with the coverage shown.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
@@ -66,7 +77,7 @@ project's own checks of the same `make signoff`.
 | LVS, equivalence, crossings, gate-level runs | pass | pass | ms1 |
 | Cycles per tile | <= 2048 | 2048 | ms1 |
 | Bench runs | all pass | 12 of 12 | ms1 |
-| Line / branch coverage | >= 90% | 100% / 99.77%, 100% / 100% with the `THR_MAX` case | ms1; bench, coverage and mutants checks of the next bench |
+| Line / branch coverage | >= 90% | 100% / 100% (433 of 433 branches) | rel1 |
 | Mutants caught, all / control | 85% / 70% | 100% / 90% | ms1 |
 | SLVT share of logic cells | <= 25% | 6.87% | ms1, own check-vt |
 | ECO cells added or moved | <= 2% | 0.47% (262 added, 0 moved) | ms1 (ECO), own check-eco |
