@@ -2,10 +2,35 @@
 # Makefile : synthesis, layout and hand-off of the SFD channel
 # ==================================================================
 
-DESIGN    := design.json
+# GRADE=fast builds the 1.20 GHz grade in its own folder, from its own
+# design description and constraints, in the outline and on the pins of
+# the 1.06 GHz base. `make fast-TARGET` is `make GRADE=fast TARGET`.
+GRADE ?= base
+
+ifeq ($(GRADE),fast)
+DESIGN         := design_fast.json
+BUILD          := build/sfd_fast
+FUNC_SDC       := constraints/func_fast.sdc
+SHIFT_SDC      := constraints/shift_fast.sdc
+GRADE_SETTINGS := flow/fast.tcl
+OUTLINE_LEF    := build/views/base/sfd_top.lef
+SIGNOFF_CONFIG := signoff/sfd_fast.toml
+PICTURE        := doc/layout_fast.png
+else ifeq ($(GRADE),base)
+DESIGN         := design.json
+BUILD          := build/sfd
+FUNC_SDC       := constraints/func.sdc
+SHIFT_SDC      := constraints/shift.sdc
+GRADE_SETTINGS :=
+OUTLINE_LEF    :=
+SIGNOFF_CONFIG := signoff/sfd.toml
+PICTURE        := doc/layout.png
+else
+$(error GRADE is base or fast, not $(GRADE))
+endif
+
 TOP       := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["top"])' 2>/dev/null)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
-BUILD     := build/sfd
 THREADS   := 8
 
 include tools/tools.mk
@@ -21,9 +46,13 @@ open_script = start=$$(date +%s); \
               || { tail -20 $(BUILD)/$(1).log; exit 1; }; \
               echo $$(( $$(date +%s) - start )) > $(BUILD)/$(1).seconds
 
-SDC_FILES  := $(wildcard constraints/*.sdc)
-FLOW_FILES := flow/settings.tcl flow/measure.tcl $(TOOL_FILES)
+SDC_FILES  := $(FUNC_SDC) $(SHIFT_SDC) $(addprefix constraints/,func_mode.sdc shift_mode.sdc clocks.sdc pixel.sdc \
+                defect.sdc capture.sdc scan.sdc crossings.sdc)
+FLOW_FILES := flow/settings.tcl flow/measure.tcl $(GRADE_SETTINGS) $(TOOL_FILES)
 STAMP      := scripts/stamp.sh
+
+fast-%:
+	$(MAKE) GRADE=fast $*
 
 .PHONY: synth floorplan place cts route repair finish ci-flow early check-floorplan check-floorplan-fails FORCE
 
@@ -33,7 +62,7 @@ place:     $(BUILD)/placed.odb
 cts:       $(BUILD)/cts.odb
 route:     $(BUILD)/routed.odb
 repair:    $(BUILD)/repaired.odb
-finish:    $(BUILD)/final.gds doc/layout.png
+finish:    $(BUILD)/final.gds $(PICTURE)
 
 # ------------------------------------------------------------------
 # Synthesis
@@ -49,8 +78,14 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 # Floorplan, power grid and scan flops
 # ------------------------------------------------------------------
 
-$(BUILD)/floorplan.stamp: $(BUILD)/synth.v FORCE
-	@$(STAMP) $@ $(BUILD)/synth.v flow/floorplan.tcl $(FLOW_FILES) -- $(LAYOUT_VERSION)
+$(BUILD)/floorplan.stamp: $(BUILD)/synth.v $(OUTLINE_LEF) FORCE
+	@$(STAMP) $@ $(BUILD)/synth.v $(OUTLINE_LEF) flow/floorplan.tcl $(FLOW_FILES) -- $(LAYOUT_VERSION)
+
+# The base's abstract, which the fast grade's floorplan follows
+ifneq ($(OUTLINE_LEF),)
+$(OUTLINE_LEF): FORCE
+	$(MAKE) GRADE=base $@
+endif
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	$(call layout,floorplan,flow/floorplan.tcl)
@@ -121,7 +156,7 @@ $(BUILD)/trim.stamp: $(BUILD)/repaired.spef FORCE
 	@$(STAMP) $@ $(BUILD)/repaired.odb $(BUILD)/repaired.spef flow/trim.tcl flow/report.tcl $(SDC_FILES) $(FLOW_FILES) -- $(LAYOUT_VERSION)
 
 $(BUILD)/trimmed.odb: $(BUILD)/trim.stamp
-	( export SFD_TRIM_SOURCE=$(BUILD)/repaired.odb SFD_TRIM_SDC=constraints/func.sdc SFD_TRIM_SPEF=$(BUILD)/repaired.spef \
+	( export SFD_TRIM_SOURCE=$(BUILD)/repaired.odb SFD_TRIM_SDC=$(FUNC_SDC) SFD_TRIM_SPEF=$(BUILD)/repaired.spef \
 	         SFD_TRIM_STAGE=trim SFD_TRIM_TARGET=$(BUILD)/trimmed; $(call layout,trim,flow/trim.tcl) )
 
 # ------------------------------------------------------------------
@@ -137,7 +172,7 @@ $(BUILD)/final.odb: $(BUILD)/finish.stamp
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds_merge.py
 	$(call merge_gds,$(BUILD)/final.def,$(BUILD)/final_gds.txt,$@)
 
-doc/layout.png: $(BUILD)/final.odb flow/picture.tcl
+$(PICTURE): $(BUILD)/final.odb flow/picture.tcl
 	$(call picture,flow/picture.tcl,$@)
 
 # ------------------------------------------------------------------
@@ -155,18 +190,30 @@ $(1)/final.spef: $(1)/final_spef.stamp
 $(1)/timing/%.txt: $(1)/final.spef flow/timing.tcl $$(SDC_FILES) $(2)
 	@mkdir -p $$(@D)
 	$$(call open_script,timing/$$*,flow/timing.tcl,SFD_TIMING_DEF=$(1)/final.def SFD_TIMING_SPEF=$(1)/final.spef \
-	  SFD_TIMING_SDC=$$(if $$(filter func_%,$$*),$(2),constraints/shift.sdc) SFD_TIMING_CORNER=$$(word 2,$$(subst _, ,$$*)) SFD_TIMING_REPORT=$$@)
+	  SFD_TIMING_SDC=$$(if $$(filter func_%,$$*),$(2),$$(SHIFT_SDC)) SFD_TIMING_CORNER=$$(word 2,$$(subst _, ,$$*)) SFD_TIMING_REPORT=$$@ \
+	  SFD_TIMING_UNITS=$$(if $$(filter func_SS,$$*),$(1)/timing/func_SS_units.txt))
 
 $(1)/%: private BUILD := $(1)
 endef
 
-$(eval $(call final_timing,$(BUILD),constraints/func.sdc))
+$(eval $(call final_timing,$(BUILD),$(FUNC_SDC)))
 
 TIMING_REPORTS = $(foreach mode,func shift,$(foreach corner,SS FF,$(1)/timing/$(mode)_$(corner).txt))
 
 .PHONY: timing
 timing: $(call TIMING_REPORTS,$(BUILD))
 	@for report in $^; do echo "$$report: $$(sed -n 2p $$report)"; done
+
+# The base layout timed at the 1.20 GHz grade's clock, with its failing
+# ends by unit
+.PHONY: timing-at-fast
+timing-at-fast: build/sfd/timing/at_fast_SS.txt
+	@sed -n 2p $<; cat build/sfd/timing/at_fast_SS_units.txt
+
+build/sfd/timing/at_fast_SS.txt: build/sfd/final.spef flow/timing.tcl $(SDC_FILES) constraints/func_fast.sdc
+	@mkdir -p $(@D)
+	$(call open_script,timing/at_fast_SS,flow/timing.tcl,SFD_TIMING_DEF=build/sfd/final.def SFD_TIMING_SPEF=build/sfd/final.spef \
+	  SFD_TIMING_SDC=constraints/func_fast.sdc SFD_TIMING_CORNER=SS SFD_TIMING_REPORT=$@ SFD_TIMING_UNITS=build/sfd/timing/at_fast_SS_units.txt)
 
 # ------------------------------------------------------------------
 # Checks
@@ -175,6 +222,17 @@ timing: $(call TIMING_REPORTS,$(BUILD))
 check-floorplan: $(BUILD)/placed.odb
 	@$(call layout_check,check_floorplan,scripts/check_floorplan.tcl,$(BUILD)/placed.odb)
 
+ifeq ($(GRADE),fast)
+
+# The check must fail on a layout with one pin moved off the base's place
+check-floorplan-fails: $(BUILD)/placed.odb
+	$(call layout,bad_pin,tests/cases/bad_pin.tcl)
+	@$(call expect_failure,floorplan,$(call layout_check,check_bad_pin,scripts/check_floorplan.tcl,$(BUILD)/bad_pin.odb),$(BUILD)/check_bad_pin.log,^floorplan check: 1 misses)
+	@grep -q '^MISS  [0-9]* pins of $(notdir $(OUTLINE_LEF)), 1 moved or reshaped {defect_valid}' $(BUILD)/check_bad_pin.log || \
+	  { echo "the floorplan check missed the moved pin"; exit 1; }
+
+else
+
 # The check must fail on a layout with a macro moved into the north strip
 check-floorplan-fails: $(BUILD)/placed.odb
 	$(call layout,bad_floorplan,tests/cases/bad_floorplan.tcl)
@@ -182,10 +240,12 @@ check-floorplan-fails: $(BUILD)/placed.odb
 	@grep -q '^MISS  no macro within 20 um of the north edge' $(BUILD)/check_bad_floorplan.log || \
 	  { echo "the floorplan check missed the macro moved into the north strip"; exit 1; }
 
+endif
+
 ci-flow: check-floorplan
 
 early: $(BUILD)/placed.odb
-	$(SIGNOFF) run signoff/sfd.toml --early $(BUILD)/placed.def --out build/signoff/sfd.early -j 4
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out build/signoff/$(notdir $(basename $(SIGNOFF_CONFIG))).early -j 4
 
 FORCE:
 

@@ -2,7 +2,7 @@
 # checks.mk : the project's own checks and their failing cases
 # ==================================================================
 
-CHECKS        := build/checks
+CHECKS        := $(if $(filter fast,$(GRADE)),build/checks_fast,build/checks)
 CHECK_THREADS := 4
 SCAN_CHAINS   ?= $(BUILD)/scan_chains.txt
 
@@ -117,3 +117,26 @@ check-vt: $(VT_LAYOUT)
 check-vt-fails: $(VT_LAYOUT)
 	@$(call check_layout,bad_vt,tests/cases/bad_vt.tcl,$(VT_LAYOUT),$(CHECKS)/vt_bad)
 	@$(call expect_failure,Vt,$(call check_layout,check_bad_vt,scripts/check_vt.tcl,$(CHECKS)/vt_bad/bad_vt.odb,$(CHECKS)/vt_bad),$(CHECKS)/vt_bad/check_bad_vt.log,^MISS  SLVT)
+
+# ------------------------------------------------------------------
+# Release 1.0 rebuilt byte for byte
+# ------------------------------------------------------------------
+
+.PHONY: check-frozen check-frozen-fails
+
+FROZEN_LIST := signoff/release-1.0.sha256
+FROZEN_BAD  := $(CHECKS)/frozen_bad
+
+check-frozen:
+	@scripts/check_frozen.sh $(FROZEN_LIST)
+
+# A copy of the files in which the base's DEF has one line more
+check-frozen-fails:
+	@rm -rf $(FROZEN_BAD)
+	@for path in $$(grep -v '^#' $(FROZEN_LIST) | awk '{print $$2}'); do \
+	  mkdir -p $(FROZEN_BAD)/$$(dirname $$path); ln -s $(abspath .)/$$path $(FROZEN_BAD)/$$path; \
+	done
+	@rm $(FROZEN_BAD)/build/sfd/final.def
+	@{ cat build/sfd/final.def; echo "# planted change"; } > $(FROZEN_BAD)/build/sfd/final.def
+	@$(call expect_failure,frozen,scripts/check_frozen.sh $(FROZEN_LIST) $(FROZEN_BAD) > $(FROZEN_BAD)/check.log,$(FROZEN_BAD)/check.log,^MISS  build/sfd/final.def differs)
+	@grep -E "^(pass|MISS)" $(FROZEN_BAD)/check.log

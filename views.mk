@@ -46,8 +46,12 @@ $(VIEWS)/$(1)/$$(TOP).gds: $(3)
 views: $(addprefix $(VIEWS)/$(1)/$$(TOP),.gds .lef .v .sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 endef
 
+ifeq ($(GRADE),fast)
+$(eval $(call revision_views,fast,$(BUILD)/final.odb,$(BUILD)/final.gds,$(FUNC_SDC),$(BUILD)/final.spef))
+else
 $(eval $(call revision_views,base,$(BUILD)/final.odb,$(BUILD)/final.gds,constraints/func.sdc,$(BUILD)/final.spef))
 $(eval $(call revision_views,eco,$(ECO)/final.odb,$(ECO)/final.gds,eco/func.sdc,$(ECO)/final.spef))
+endif
 
 # ------------------------------------------------------------------
 # Views against the layouts
@@ -76,6 +80,18 @@ check_revision_views = ( rm -rf $(6) && mkdir -p $(6) && status=0 && \
                          done; \
                          exit $$status )
 
+ifeq ($(GRADE),fast)
+
+# The grade's views against its layout, and its pins against the base's
+check-views: $(VIEW_CHECK_BASE)/final.def
+	@$(call check_revision_views,fast,$(VIEW_CHECK_BASE),$(VIEW_CHECK_VIEWS)/fast,$(FUNC_SDC),$(VIEW_CHECK_VIEWS)/base/$(TOP).lef,$(VIEW_CHECK_OUT)/fast); \
+	fast=$$?; \
+	misses=$$(cat $(VIEW_CHECK_OUT)/fast/*.log | grep -c '^MISS'); \
+	if [ $$fast -ne 0 ]; then echo "views check: $$misses misses, or a step that could not run"; exit 1; fi; \
+	echo "views check: the fast grade passes"
+
+else
+
 check-views: $(VIEW_CHECK_BASE)/final.def $(VIEW_CHECK_ECO)/final.def
 	@$(call check_revision_views,base,$(VIEW_CHECK_BASE),$(VIEW_CHECK_VIEWS)/base,constraints/func.sdc,,$(VIEW_CHECK_OUT)/base); \
 	base=$$?; \
@@ -96,6 +112,8 @@ check-views-fails: $(VIEW_CHECK_ECO)/final.def
 	@$(call expect_failure,views,$(call check_revision_views,eco,$(VIEW_CHECK_ECO),$(VIEW_CHECK_BAD)/views,eco/func.sdc,$(VIEW_CHECK_VIEWS)/base/$(TOP).lef,$(VIEW_CHECK_BAD)/run),$(VIEW_CHECK_BAD)/run/eco_pins.log,^MISS  eco LEF pin shapes: 257 of 687 pins differ)
 	@grep -q "^MISS  eco north capture pins: 0 of 257 " $(VIEW_CHECK_BAD)/run/eco_pins.log \
 	  || { echo "the views check did not find the north capture pins unmoved"; exit 1; }
+
+endif
 
 # ------------------------------------------------------------------
 # Measured tables of the integration notes

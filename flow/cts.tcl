@@ -19,7 +19,7 @@ foreach corner {SS FF} {
 read_db $build_dir/placed.odb
 
 set scan_free 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 source $rc_file
 set_wire_rc -clock -layer $clock_estimate_layer
 set_dont_use $dont_use_cells
@@ -170,7 +170,7 @@ foreach clock {clk_core clk_pix} {
   unset_input_delay  -clock $clock $inputs
   unset_output_delay -clock $clock [all_outputs]
 }
-source constraints/func.sdc
+source $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

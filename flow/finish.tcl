@@ -20,7 +20,7 @@ read_db $build_dir/$finish_source
 
 set scan_free 1
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 source $rc_file
 
 set block [ord::get_db_block]

@@ -29,6 +29,30 @@ proc area_um2 {master} {
   return [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
 }
 
+# Die and pins of an abstract, each pin at the middle of its shape on the
+# die edge: {width height {port layer x y ...}}
+proc lef_outline {file} {
+  lassign [lef_abstract $file] width height pins
+  set placed {}
+  foreach {port layer x0 y0 x1 y1} $pins {
+    set x [expr {($x0 + $x1) / 2.0}]
+    set y [expr {($y0 + $y1) / 2.0}]
+    if {$y0 == 0} {
+      set y 0
+    } elseif {abs($y1 - $height) < 1e-6} {
+      set y $height
+    } elseif {$x0 == 0} {
+      set x 0
+    } elseif {abs($x1 - $width) < 1e-6} {
+      set x $width
+    } else {
+      error "pin $port of $file is not on the die edge"
+    }
+    lappend placed $port $layer $x $y
+  }
+  return [list $width $height $placed]
+}
+
 # Band of a unit, from the first part of an instance name
 proc unit_band {name} {
   global bands
@@ -144,16 +168,24 @@ foreach inst [$block getInsts] {
 
 # The core holds the cells with scan and the macros at the target
 # utilization. The die is a 2:1 rectangle around it with an even margin:
-# (2H - 2m)(H - 2m) = A gives H = (6m + sqrt(4m^2 + 8A)) / 4.
+# (2H - 2m)(H - 2m) = A gives H = (6m + sqrt(4m^2 + 8A)) / 4. A grade
+# that fits an existing outline takes the die of its abstract instead.
 set core_need [expr {($scan_area + $macro_area) / $target_utilization}]
 set margin $core_margin
-set height [expr {(6.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_need)) / 4.0}]
+if {$outline_lef eq ""} {
+  set height [expr {(6.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_need)) / 4.0}]
+} else {
+  lassign [lef_outline $outline_lef] outline_width height outline_pins
+}
 
 set row_height 0.270
 set site_width 0.054
 set core_height [expr {round(($height - 2.0 * $margin) / $row_height) * $row_height}]
 set die_height  [expr {$core_height + 2.0 * $margin}]
 set die_width   [expr {$aspect_ratio * $die_height}]
+if {$outline_lef ne "" && (abs($die_width - $outline_width) > 1e-6 || abs($die_height - $height) > 1e-6)} {
+  error "the outline of $outline_lef ($outline_width x $height um) is not a 2:1 die of whole rows"
+}
 set core_width  [expr {floor(($die_width - 2.0 * $margin) / $site_width) * $site_width}]
 set side_margin [expr {floor(($die_width - $core_width) / 2.0 * 1000.0) / 1000.0}]
 
@@ -521,39 +553,51 @@ proc ports_of {patterns} {
   return $ports
 }
 
-# Capture bus: bit i has the same x on both edges
-set capture_in  [ports_of {cap_in_data[*] cap_in_valid}]
-set capture_out [ports_of {cap_out_data[*] cap_out_valid}]
-set span_slots [lmap slot $pin_slots(south) { expr {$slot >= $capture_x0 ? $slot : [continue]} }]
-foreach in_port $capture_in out_port $capture_out position [lrange $span_slots 0 [expr {[llength $capture_in] - 1}]] {
-  place_port $in_port  south $position
-  place_port $out_port north $position
-}
-set capture_end [lindex $span_slots [expr {[llength $capture_in] - 1}]]
-if {$capture_end > $capture_x1} {
-  error "capture pins end at $capture_end um, past the span's end at $capture_x1 um"
-}
-
-# Scan chains 0 to 14 enter and leave by the east edge, each at the
-# height of its stripe of rows.
-set core_height_um [expr {$core_y1 - $core_y0}]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set centre [expr {$core_y0 + ($chain + 0.5) * $core_height_um / $core_chains}]
-  lassign [claim_run east 2 $centre] in_slot out_slot
-  place_port "scan_in\[$chain\]"  east $in_slot
-  place_port "scan_out\[$chain\]" east $out_slot
-}
-
-foreach group $pin_groups {
-  lassign $group side share patterns
-  set ports [ports_of $patterns]
-  if {$side in {south north}} {
-    set centre [expr {$share * $die_width}]
-  } else {
-    set centre [expr {$share * $die_height}]
+# An outline from an abstract gives every port its place
+if {$outline_lef ne ""} {
+  foreach {port layer x y} $outline_pins {
+    if {[$block findBTerm $port] eq "NULL"} {
+      error "$outline_lef has pin $port, which the netlist lacks"
+    }
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
   }
-  foreach port $ports position [claim_run $side [llength $ports] $centre] {
-    place_port $port $side $position
+}
+
+if {$outline_lef eq ""} {
+  # Capture bus: bit i has the same x on both edges
+  set capture_in  [ports_of {cap_in_data[*] cap_in_valid}]
+  set capture_out [ports_of {cap_out_data[*] cap_out_valid}]
+  set span_slots [lmap slot $pin_slots(south) { expr {$slot >= $capture_x0 ? $slot : [continue]} }]
+  foreach in_port $capture_in out_port $capture_out position [lrange $span_slots 0 [expr {[llength $capture_in] - 1}]] {
+    place_port $in_port  south $position
+    place_port $out_port north $position
+  }
+  set capture_end [lindex $span_slots [expr {[llength $capture_in] - 1}]]
+  if {$capture_end > $capture_x1} {
+    error "capture pins end at $capture_end um, past the span's end at $capture_x1 um"
+  }
+
+  # Scan chains 0 to 14 enter and leave by the east edge, each at the
+  # height of its stripe of rows.
+  set core_height_um [expr {$core_y1 - $core_y0}]
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set centre [expr {$core_y0 + ($chain + 0.5) * $core_height_um / $core_chains}]
+    lassign [claim_run east 2 $centre] in_slot out_slot
+    place_port "scan_in\[$chain\]"  east $in_slot
+    place_port "scan_out\[$chain\]" east $out_slot
+  }
+
+  foreach group $pin_groups {
+    lassign $group side share patterns
+    set ports [ports_of $patterns]
+    if {$side in {south north}} {
+      set centre [expr {$share * $die_width}]
+    } else {
+      set centre [expr {$share * $die_height}]
+    }
+    foreach port $ports position [claim_run $side [llength $ports] $centre] {
+      place_port $port $side $position
+    }
   }
 }
 

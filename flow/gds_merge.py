@@ -91,6 +91,10 @@ if missing:
     print("gds_merge: no layout for %s" % ", ".join(sorted(missing)))
     sys.exit(1)
 
-layout.write(out)
+# Without the library and cell dates, a rebuild of the same DEF gives the
+# same bytes
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print("gds_merge: %d cells from the kit's layouts, %d kept as abstracts (%s), top %s, written to %s"
       % (replaced, len(kept), ", ".join(sorted(kept)), top.name, out))

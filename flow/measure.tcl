@@ -168,3 +168,54 @@ proc supply_faults {block} {
   }
   return $faults
 }
+
+# Die size and signal pins of an abstract: {width height {port layer x0
+# y0 x1 y1 ...}}, in microns, with the first shape of each pin
+proc lef_abstract {file} {
+  set source [open $file]
+  set lines [split [read $source] \n]
+  close $source
+  set width ""
+  set pins {}
+  set port ""
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      SIZE {
+        lassign $words - width - height
+      }
+      PIN {
+        set port [lindex $words 1]
+        set use ""
+        set layer ""
+        set shape ""
+      }
+      USE {
+        set use [lindex $words 1]
+      }
+      LAYER {
+        set layer [lindex $words 1]
+      }
+      RECT {
+        if {$port ne "" && $shape eq ""} {
+          set shape [list $layer {*}[lrange $words 1 4]]
+        }
+      }
+      END {
+        if {$port ne "" && [lindex $words 1] eq $port} {
+          if {$use eq "SIGNAL"} {
+            if {$shape eq ""} {
+              error "pin $port of $file has no shape"
+            }
+            lappend pins $port {*}$shape
+          }
+          set port ""
+        }
+      }
+    }
+  }
+  if {$width eq "" || ![llength $pins]} {
+    error "$file has no SIZE or no signal pin"
+  }
+  return [list $width $height $pins]
+}

@@ -18,7 +18,7 @@ foreach corner {SS FF} {
 read_db $build_dir/scan.odb
 
 set scan_free 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers

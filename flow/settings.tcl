@@ -57,11 +57,18 @@ set dont_use_cells {DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx* SDF* ICG* *x1p*_A
 
 set rc_file $platform/setRC.tcl
 
+# Functional constraints of the speed grade
+set func_sdc constraints/func.sdc
+
 # ------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------
 
 set target_utilization 0.52
+
+# An abstract whose die and pins the floorplan takes, where a grade must
+# fit an existing outline
+set outline_lef ""
 set aspect_ratio       2.0
 set row_site           asap7sc7p5t
 set core_margin        1.08
@@ -234,3 +241,12 @@ set finish_source      trimmed.odb
 set fill_cells [concat {*}[lmap vt {L SL R} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 set gds_allow_empty    {fake.*}
 set picture_resolution 0.5
+
+# ------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------
+
+# A faster grade's own file changes some of the settings above
+if {[info exists ::env(SFD_GRADE_SETTINGS)] && $::env(SFD_GRADE_SETTINGS) ne ""} {
+  source $::env(SFD_GRADE_SETTINGS)
+}

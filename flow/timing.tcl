@@ -70,3 +70,66 @@ foreach path [lrange [find_timing_paths -path_delay $side -group_path_count 5 -e
 }
 close $out
 report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded -digits 2 >> $report
+
+# ------------------------------------------------------------------
+# Failing ends by unit
+# ------------------------------------------------------------------
+
+# Written only where SFD_TIMING_UNITS names a file. Each failing end
+# counts once, under the unit of its capturing register (its leading
+# instance names that name units) and the unit that launches its worst
+# path. The worst path of each pair is named by its registers.
+proc timing_unit {name} {
+  set parts [split [string map {\\ {}} $name] ./]
+  if {[llength $parts] < 2} {
+    return (port)
+  }
+  set unit [lindex $parts 0]
+  foreach part [lrange $parts 1 end-1] {
+    if {![string match u_* $part]} {
+      break
+    }
+    append unit . $part
+  }
+  return $unit
+}
+
+# Register of a pin without its unit, bit and cell suffix, or the port
+proc register_name {pin} {
+  set name [string map {\\ {}} $pin]
+  if {[string first / $name] >= 0} {
+    set name [string range $name 0 [expr {[string last / $name] - 1}]]
+  }
+  regsub {(\[[0-9]+\])*\$_.*$} [lindex [split $name .] end] {} name
+  return $name
+}
+
+if {[info exists ::env(SFD_TIMING_UNITS)] && $::env(SFD_TIMING_UNITS) ne ""} {
+  set ends {}
+  set worst {}
+  foreach path [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set slack [get_property $path slack]
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    set key [list [timing_unit $start] [timing_unit $end]]
+    dict lappend ends $key $slack
+    if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
+      dict set worst $key [list $slack $start $end]
+    }
+  }
+  set out [open $::env(SFD_TIMING_UNITS) w]
+  puts $out "# $corner [file tail $sdc] [file tail $layout], failing $side ends by launching and capturing unit"
+  puts $out [format "%-26s %-26s %6s %9s %11s  %s" launching capturing ends wns_ps tns_ps "worst path"]
+  set rows {}
+  dict for {key slacks} $ends {
+    lassign [dict get $worst $key] slack start end
+    lappend rows [list {*}$key [llength $slacks] [tcl::mathfunc::min {*}$slacks] [tcl::mathop::+ {*}$slacks] \
+                    "[register_name $start] -> [register_name $end]"]
+  }
+  foreach row [lsort -real -index 3 $rows] {
+    puts $out [format "%-26s %-26s %6d %9.2f %11.2f  %s" {*}$row]
+  }
+  puts $out [format "%-53s %6d %9s %11.2f" total [tcl::mathop::+ 0 {*}[lmap row $rows {lindex $row 2}]] "" \
+    [tcl::mathop::+ 0.0 {*}[lmap row $rows {lindex $row 4}]]]
+  close $out
+}

@@ -53,9 +53,15 @@ set ratio [expr {$die_width / $die_height}]
 verdict [expr {abs($ratio - $aspect_ratio) < 0.005 && $die_width > $die_height}] \
   [format "outline %.3f x %.3f um, %.4f:1, long edges north and south" $die_width $die_height $ratio]
 
+# A grade in an existing outline has the utilization that its netlist
+# gives there
 set start [property start_utilization]
-verdict [expr {abs($start - $target_utilization) < 0.005}] \
-  [format "starting utilization %.2f%% with scan, target %.0f%%" [expr {100 * $start}] [expr {100 * $target_utilization}]]
+if {$outline_lef eq ""} {
+  verdict [expr {abs($start - $target_utilization) < 0.005}] \
+    [format "starting utilization %.2f%% with scan, target %.0f%%" [expr {100 * $start}] [expr {100 * $target_utilization}]]
+} else {
+  puts [format "info  starting utilization %.2f%% with scan in the outline of %s" [expr {100 * $start}] [file tail $outline_lef]]
+}
 
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -135,6 +141,38 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict [expr {![llength $wrong]}] "every signal pin on its side [lrange $wrong 0 5]"
+
+# Die and every signal pin of a grade against the abstract it must fit,
+# in database units
+if {$outline_lef ne ""} {
+  lassign [lef_abstract $outline_lef] lef_width lef_height lef_pins
+  set same_die [expr {[$die xMin] == 0 && [$die yMin] == 0 && [$die xMax] == round($lef_width * $dbu)
+                      && [$die yMax] == round($lef_height * $dbu)}]
+  verdict $same_die [format "die %.3f x %.3f um, %s %.3f x %.3f um" $die_width $die_height \
+    [file tail $outline_lef] $lef_width $lef_height]
+
+  set moved {}
+  set count 0
+  foreach {port layer x0 y0 x1 y1} $lef_pins {
+    incr count
+    set bterm [$block findBTerm $port]
+    set shapes {}
+    if {$bterm ne "NULL"} {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set wanted [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]]
+    if {$shapes ne [list $wanted]} {
+      lappend moved $port
+    }
+  }
+  set signal_ports [llength [lmap bterm [$block getBTerms] { expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : 1} }]]
+  verdict [expr {![llength $moved] && $signal_ports == $count}] \
+    "$count pins of [file tail $outline_lef], [llength $moved] moved or reshaped [lrange $moved 0 3], $signal_ports signal ports here"
+}
 
 set capture_ok 1
 set capture_x {}

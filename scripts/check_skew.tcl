@@ -19,7 +19,7 @@ read_db $layout
 
 # The constraints reuse the name memories for the Liberty cells
 set memory_masters $memories
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 source $rc_file
 if {[info exists clock_estimate_layer]} {

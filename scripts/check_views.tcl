@@ -261,10 +261,12 @@ if {$step eq "pins"} {
   verdict [expr {$supply_ok && ![llength $other_supply]}] \
     "supply pins: [join $supply_text {, }][expr {[llength $other_supply] ? ", also $other_supply" : ""}]"
 
-  # The ECO moves the north capture span east and leaves the rest
+  # The ECO moves the north capture span east and leaves the rest. A
+  # speed grade keeps every pin of the base.
   if {$base_lef ne ""} {
     lassign [read_abstract $base_lef] base_size base_pins
-    set shift [expr {round($eco_shift * 1000)}]
+    set moved [expr {$revision eq "eco" ? $eco_shift : 0.0}]
+    set shift [expr {round($moved * 1000)}]
     set north {}
     set north_moved 0
     set others {}
@@ -289,7 +291,7 @@ if {$step eq "pins"} {
     }
     set same_names [expr {[lsort [dict keys $base_pins]] eq $lef_names && $base_size eq $size}]
     verdict [expr {[llength $north] && $north_moved == [llength $north] && $same_names}] \
-      "north capture pins: $north_moved of [llength $north] lie $eco_shift um east of the base's"
+      "north capture pins: $north_moved of [llength $north] lie $moved um east of the base's"
     verdict [expr {[llength $others] && $others_kept == [llength $others] && $same_names}] \
       "other pins: $others_kept of [llength $others] where the base has them, base size and names [expr {$same_names ? "equal" : "differ"}]"
   }
