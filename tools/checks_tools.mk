@@ -8,6 +8,7 @@
 # writes what it makes into SFD_CHECKS.
 check_layout = ( mkdir -p $(4) && \
                  SFD_BUILD=$(BUILD) SFD_TOP=$(TOP) SFD_THREADS=$(CHECK_THREADS) SFD_STAGE=$(1) \
+                 SFD_GRADE_SETTINGS=$(GRADE_SETTINGS) SFD_OUTLINE_LEF=$(OUTLINE_LEF) \
                  SFD_HOOK=tools/pnr_hook.tcl SFD_LAYOUT=$(3) SFD_CHECKS=$(4) SFD_SPEF=$(SPEF) \
                  laypnr --no-guess --allow $(LAYOUT_ALLOW) -exit $(2) > $(4)/$(1).log 2>&1; \
                  status=$$?; grep -E "^(pass|MISS|info|[a-z]+ check:|bad_[a-z]+:)" $(4)/$(1).log; \

@@ -2,8 +2,8 @@
 # synth.tcl : gatesyn script for the SFD channel
 # ==================================================================
 
-lassign $argv out_dir top threads
-set sources [lrange $argv 3 end]
+lassign $argv out_dir top threads sdc
+set sources [lrange $argv 4 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $threads
 
@@ -55,9 +55,10 @@ set_design_rules -same_polarity
 # for the floorplan's groups. Logic is still optimised across them.
 set_keep_hierarchy -all -across
 
-# The layout flow leaves scan_en free, so synthesis sees it too
+# The functional constraints of the speed grade. The layout flow leaves
+# scan_en free, so synthesis sees it too.
 set scan_free 1
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $sdc
 
 # ------------------------------------------------------------------
 # Synthesis

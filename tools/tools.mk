@@ -14,9 +14,9 @@ TOOL_FILES     := tools/tools.mk tools/pnr_hook.tcl
 # Synthesis: gatesyn with tools/synth.tcl
 # ------------------------------------------------------------------
 
-# $(call synthesize,FOLDER)
+# $(call synthesize,FOLDER), with the grade's functional SDC
 synthesize = start=$$(date +%s); \
-             gatesyn tools/synth.tcl $(1) $(TOP) $(THREADS) $(RTL_FILES) > $(1)/synth.log 2>&1 \
+             gatesyn tools/synth.tcl $(1) $(TOP) $(THREADS) $(FUNC_SDC) $(RTL_FILES) > $(1)/synth.log 2>&1 \
              || { tail -20 $(1)/synth.log; exit 1; }; \
              echo $$(( $$(date +%s) - start )) > $(1)/synth.seconds
 
@@ -34,6 +34,7 @@ LAYOUT_ALLOW := STA-1140,STA-1122,STA-1556
 # $(call layout,STAGE,SCRIPT), with its log and seconds in the build folder
 layout = start=$$(date +%s); \
          SFD_BUILD=$(BUILD) SFD_TOP=$(TOP) SFD_THREADS=$(THREADS) SFD_STAGE=$(1) SFD_HOOK=tools/pnr_hook.tcl \
+         SFD_GRADE_SETTINGS=$(GRADE_SETTINGS) SFD_OUTLINE_LEF=$(OUTLINE_LEF) \
          laypnr --no-guess --allow $(LAYOUT_ALLOW) -exit $(2) > $(BUILD)/$(1).log 2>&1 \
          || { tail -20 $(BUILD)/$(1).log; exit 1; }; \
          echo $$(( $$(date +%s) - start )) > $(BUILD)/$(1).seconds
@@ -41,6 +42,7 @@ layout = start=$$(date +%s); \
 # The same for a check that reads a layout given in SFD_LAYOUT
 # $(call layout_check,NAME,SCRIPT,LAYOUT)
 layout_check = ( SFD_BUILD=$(BUILD) SFD_TOP=$(TOP) SFD_THREADS=$(THREADS) SFD_STAGE=$(1) SFD_HOOK=tools/pnr_hook.tcl \
+               SFD_GRADE_SETTINGS=$(GRADE_SETTINGS) SFD_OUTLINE_LEF=$(OUTLINE_LEF) \
                SFD_LAYOUT=$(3) laypnr --no-guess -exit $(2) > $(BUILD)/$(1).log 2>&1; \
                status=$$?; grep -E "^(pass|MISS|info|floorplan check)" $(BUILD)/$(1).log; \
                if [ $$status -ne 0 ]; then tail -3 $(BUILD)/$(1).log; fi; exit $$status )
@@ -57,6 +59,7 @@ merge_gds = start=$$(date +%s); \
 
 # $(call picture,SCRIPT,PNG)
 picture = SFD_BUILD=$(BUILD) SFD_TOP=$(TOP) SFD_THREADS=$(THREADS) SFD_PICTURE=$(2) QT_QPA_PLATFORM=offscreen \
+          SFD_GRADE_SETTINGS=$(GRADE_SETTINGS) SFD_OUTLINE_LEF=$(OUTLINE_LEF) \
           openroad -no_init -exit $(1) > $(BUILD)/picture.log 2>&1 \
           || { tail -20 $(BUILD)/picture.log; exit 1; }
 
