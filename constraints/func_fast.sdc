@@ -6,3 +6,14 @@ set core_period    833
 set pix_period     1250
 set crossing_bound 833
 source constraints/func_mode.sdc
+
+# Where the layout flow leaves scan enable open, its paths to the scan
+# flops' SE pins are timed only so that the shift paths get hold repair.
+# Both sign-off modes hold scan_en constant, so those paths have no
+# setup check there, and one at 833 ps made repair grow the enable's
+# tree to 2,300 buffers. The setup check moves to the twelfth edge, a
+# 10 ns shift period, and the hold check stays at the launch edge.
+if {[info exists scan_free] && $scan_free} {
+  set_multicycle_path -setup 12 -from [get_ports scan_en]
+  set_multicycle_path -hold 11 -from [get_ports scan_en]
+}

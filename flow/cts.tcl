@@ -179,7 +179,12 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------
 
 repair_design
-repair_timing -setup -setup_margin $cts_setup_margin
+if {$vt_by_query} {
+  source flow/vt.tcl
+  set swapped [swap_to_slvt $vt_target $vt_ceiling $vt_rounds $vt_paths placement]
+  puts "vt: $swapped cells to SLVT behind the tree"
+}
+repair_timing -setup -setup_margin $cts_setup_margin {*}$repair_setup_options
 
 # RVT buffers join for hold alone, where their slower edges cost no setup.
 # Ends that meet the margin are left alone, as padding them took some

@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/measure.tcl
+source flow/report.tcl
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -103,6 +104,31 @@ proc stitch {chain flops} {
   lappend chain_record [list $chain [llength $flops] [lmap flop $flops { string map {\\ {}} [$flop getName] }]]
 }
 
+# Order of a half stripe along x. With scan_order_by_clock the flops on
+# one clock net (the port's or a clock gate's) follow each other, their
+# groups in the order of their mean x, so that a chain crosses from one
+# gated branch of the tree to another only once a group.
+proc half_order {flops order} {
+  global scan_order_by_clock
+  set sorted [lsort -integer $order -index 1 $flops]
+  if {!$scan_order_by_clock} {
+    return [lmap flop $sorted { lindex $flop 0 }]
+  }
+  set sums {}
+  foreach flop $sorted {
+    set clock [[[[lindex $flop 0] findITerm CLK] getNet] getName]
+    dict lappend sums $clock [lindex $flop 1]
+  }
+  set keyed {}
+  foreach flop $sorted {
+    set clock [[[[lindex $flop 0] findITerm CLK] getNet] getName]
+    set xs [dict get $sums $clock]
+    lappend keyed [list [lindex $flop 0] $clock [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]]
+  }
+  set keyed [lsort -real $order -index 2 [lsort -index 1 $keyed]]
+  return [lmap flop $keyed { lindex $flop 0 }]
+}
+
 # Snake through a stripe: out along its lower half from the chain's
 # ports, back along its upper half.
 proc snake {flops outward} {
@@ -112,8 +138,7 @@ proc snake {flops outward} {
   set upper [lrange $by_y $half end]
   set out_order  [expr {$outward eq "east" ? "-increasing" : "-decreasing"}]
   set back_order [expr {$outward eq "east" ? "-decreasing" : "-increasing"}]
-  return [concat [lmap flop [lsort -integer $out_order -index 1 $lower] { lindex $flop 0 }] \
-                 [lmap flop [lsort -integer $back_order -index 1 $upper] { lindex $flop 0 }]]
+  return [concat [half_order $lower $out_order] [half_order $upper $back_order]]
 }
 
 set chain_record {}
@@ -168,6 +193,16 @@ if {[llength $faults]} {
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------
+# SLVT by query
+# ------------------------------------------------------------------
+
+if {$vt_by_query} {
+  source flow/vt.tcl
+  set swapped [swap_to_slvt $vt_target $vt_ceiling $vt_rounds $vt_paths placement]
+  puts "vt: $swapped cells to SLVT at placement"
+}
+
+# ------------------------------------------------------------------
 # Constraint checks
 # ------------------------------------------------------------------
 
@@ -217,6 +252,9 @@ foreach band [band_densities $block] {
   incr index
   lassign $band x0 x1 density
   puts $summary [format "band %d  x %7.2f .. %7.2f um  placed density %.3f" $index $x0 $x1 $density]
+}
+foreach line [watched_lines] {
+  puts $summary $line
 }
 puts $summary "global placement and chains took $global_seconds s, the stage [expr {[clock seconds] - $stage_start}] s"
 close $summary

@@ -43,10 +43,14 @@ stage_summary routed [expr {[clock seconds] - $stage_start}]
 # The margins cover the gap between this timer and the sign-off one,
 # which read hold at a memory input 1.2 ps and then 3.6 ps worse than
 # this extraction, mostly by the memory's clock latency.
+set setup_args {}
+if {[llength $repair_setup_options]} {
+  set setup_args [list -repair_args $repair_setup_options]
+}
 unset_dont_use $hold_cells
 repair_routed_timing -setup_margin $repair_setup_margin -hold_margin $repair_hold_margin \
   -hold_args {-hold_missed_only} -extract_args [list -ext_model_file $rules] \
-  -route_args [list -droute_time_limit $route_time_limit]
+  -route_args [list -droute_time_limit $route_time_limit] {*}$setup_args
 set_dont_use $hold_cells
 
 finish_route

@@ -143,6 +143,47 @@ proc drc_count {file} {
 }
 
 # ------------------------------------------------------------------
+# Watched paths
+# ------------------------------------------------------------------
+
+# Worst setup slack at SS between two groups of registers, given by
+# instance name patterns, or "none" where no path joins them
+proc watched_slack {from to} {
+  set from_cells [get_cells -quiet $from]
+  set to_cells [get_cells -quiet $to]
+  if {![llength $from_cells] || ![llength $to_cells]} {
+    return "none, no register matches"
+  }
+  set paths [find_timing_paths -path_delay max -corner SS -group_path_count 1 -from $from_cells -to $to_cells]
+  if {![llength $paths]} {
+    return none
+  }
+  return [format "%.1f ps" [sta::time_sta_ui [[lindex $paths 0] slack]]]
+}
+
+# Lines of the watched paths that settings.tcl lists
+proc watched_lines {} {
+  global watched_paths
+  set lines {}
+  foreach watched $watched_paths {
+    lassign $watched label from to
+    lappend lines [format "%-24s setup at SS %s" $label [watched_slack $from $to]]
+  }
+  return $lines
+}
+
+# Hold buffers that repair has added so far
+proc hold_buffer_count {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# ------------------------------------------------------------------
 # Summary
 # ------------------------------------------------------------------
 
@@ -180,6 +221,8 @@ proc stage_summary {stage seconds} {
   set core_area [expr {[$core dx] * [$core dy] / double($dbu) / $dbu}]
   lappend lines [format "cells %d  area %.1f um2  SLVT %.1f%%  of the core %.1f%% without the memories" \
     $count $area $slvt [expr {100.0 * $area / $core_area}]]
+  lappend lines "hold buffers [hold_buffer_count $block]"
+  lappend lines {*}[watched_lines]
   lappend lines "stage took $seconds s"
 
   set summary [open $build_dir/${stage}_summary.txt w]

@@ -120,7 +120,12 @@ report_worst_slack -min -digits 1
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin
+if {$vt_by_query} {
+  source flow/vt.tcl
+  set swapped [swap_to_slvt $vt_target $vt_ceiling $vt_rounds $vt_paths global_routing]
+  puts "vt: $swapped cells to SLVT on the global routes"
+}
+repair_timing -setup -setup_margin $route_setup_margin {*}$repair_setup_options
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only
 set_dont_use $hold_cells

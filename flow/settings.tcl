@@ -170,6 +170,9 @@ set pix_chain   15
 # Synchronizer and reset synchronizer flops stay out of the chains
 set scan_excluded {*sync*.stage[*}
 
+# Chains follow position alone, or keep each clock net's flops together
+set scan_order_by_clock 0
+
 # ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------
@@ -184,6 +187,13 @@ set clock_layers  M4-M7
 set place_density     0.62
 set place_seed        1
 set band_density_max  0.75
+
+# Synthesis maps the threshold voltages, or LVT alone with SLVT then
+# given by query to the cells of the paths below vt_target
+set vt_by_query 0
+
+# Options of every setup repair
+set repair_setup_options {}
 
 # ------------------------------------------------------------------
 # Clock tree
@@ -201,6 +211,16 @@ set cts_hold_margin      2
 
 # RVT buffers and delay cells, freed for hold repair alone
 set hold_cells {BUFx*_ASAP7_75t_R HB*_ASAP7_75t_R}
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+# Paths whose slack every stage reports on its own: a label, and the
+# launching and capturing registers as instance name patterns
+set watched_paths {
+  {{tracker update loop} u_tracker.u1_average* u_tracker.u1_average*}
+}
 
 # ------------------------------------------------------------------
 # Routing and repair on routes

@@ -68,6 +68,19 @@ foreach path [lrange [find_timing_paths -path_delay $side -group_path_count 5 -e
   puts $out [format "%s %8.2f ps  %s -> %s" $side [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
+if {$side eq "max"} {
+  foreach watched $watched_paths {
+    lassign $watched label from to
+    set from_cells [get_cells -quiet $from]
+    set to_cells [get_cells -quiet $to]
+    set paths {}
+    if {[llength $from_cells] && [llength $to_cells]} {
+      set paths [find_timing_paths -path_delay max -group_path_count 1 -from $from_cells -to $to_cells]
+    }
+    puts $out [format "watched  %-24s %s" $label \
+      [expr {[llength $paths] ? [format "%8.2f ps" [get_property [lindex $paths 0] slack]] : "none"}]]
+  }
+}
 close $out
 report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded -digits 2 >> $report
 
