@@ -13,6 +13,7 @@ BUILD          := build/sfd_fast
 FUNC_SDC       := constraints/func_fast.sdc
 SHIFT_SDC      := constraints/shift_fast.sdc
 GRADE_SETTINGS := flow/fast.tcl
+SYNTH_BARRED   := *_ASAP7_75t_SL
 OUTLINE_LEF    := build/views/base/sfd_top.lef
 SIGNOFF_CONFIG := signoff/sfd_fast.toml
 PICTURE        := doc/layout_fast.png
@@ -22,6 +23,7 @@ BUILD          := build/sfd
 FUNC_SDC       := constraints/func.sdc
 SHIFT_SDC      := constraints/shift.sdc
 GRADE_SETTINGS :=
+SYNTH_BARRED   :=
 OUTLINE_LEF    :=
 SIGNOFF_CONFIG := signoff/sfd.toml
 PICTURE        := doc/layout.png
@@ -69,7 +71,7 @@ finish:    $(BUILD)/final.gds $(PICTURE)
 # ------------------------------------------------------------------
 
 $(BUILD)/synth.stamp: FORCE
-	@$(STAMP) $@ $(DESIGN) $(RTL_FILES) tools/synth.tcl $(SDC_FILES) /opt/signoff/sdc.tcl $(TOOL_FILES) -- $(TOP) $(SYNTH_VERSION)
+	@$(STAMP) $@ $(DESIGN) $(RTL_FILES) tools/synth.tcl $(SDC_FILES) /opt/signoff/sdc.tcl $(TOOL_FILES) -- $(TOP) $(SYNTH_VERSION) $(if $(SYNTH_BARRED),'$(SYNTH_BARRED)')
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	$(call synthesize,$(BUILD))
@@ -81,10 +83,12 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 $(BUILD)/floorplan.stamp: $(BUILD)/synth.v $(OUTLINE_LEF) FORCE
 	@$(STAMP) $@ $(BUILD)/synth.v $(OUTLINE_LEF) flow/floorplan.tcl $(FLOW_FILES) -- $(LAYOUT_VERSION)
 
-# The base's abstract, which the fast grade's floorplan follows
+# The base's abstract, which the fast grade's floorplan follows, made
+# in the base's own folders if it is missing. The floorplan's stamp
+# holds its content, so a new abstract redoes the grade's layout.
 ifneq ($(OUTLINE_LEF),)
-$(OUTLINE_LEF): FORCE
-	$(MAKE) GRADE=base $@
+$(OUTLINE_LEF):
+	$(MAKE) GRADE=base BUILD=build/sfd PICTURE=doc/layout.png $@
 endif
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp

@@ -77,13 +77,15 @@ check-xprop: $(RTL_FILES) $(MACRO_FILES) $(XPROP_BENCH)
 	status=$$?; grep -E "^(pass|MISS|info)|xprop check:" $(CHECKS)/xprop/sim.log; \
 	[ $$status -eq 0 ] && grep -q "^xprop check: no control output unknown" $(CHECKS)/xprop/sim.log
 
-# A copy of the RTL with a control register left without its reset
+# A copy of the RTL with a control register left without its reset, in
+# the record queue of the grade's RTL
 XPROP_FAULT := $(CHECKS)/xprop_fault
+XPROP_PATCH := tests/cases/$(if $(filter fast,$(GRADE)),xprop_fault_fast.patch,xprop_fault.patch)
 
-check-xprop-fails: $(RTL_FILES) $(MACRO_FILES) $(XPROP_BENCH) tests/cases/xprop_fault.patch
+check-xprop-fails: $(RTL_FILES) $(MACRO_FILES) $(XPROP_BENCH) $(XPROP_PATCH)
 	@rm -rf $(XPROP_FAULT) && mkdir -p $(XPROP_FAULT)
 	@cp --parents $(RTL_FILES) $(XPROP_FAULT)
-	patch -p1 --no-backup-if-mismatch -d $(XPROP_FAULT) < tests/cases/xprop_fault.patch
+	patch -p1 --no-backup-if-mismatch -d $(XPROP_FAULT) < $(XPROP_PATCH)
 	@$(call expect_failure,xprop,$(call xprop_sim,sfd_xprop_tb,$(addprefix $(XPROP_FAULT)/,$(RTL_FILES)) $(MACRO_FILES) $(XPROP_BENCH),$(ICG_MODEL),$(XPROP_FAULT)/sim.log),$(XPROP_FAULT)/sim.log,^MISS  defect_valid unknown)
 
 # ------------------------------------------------------------------

@@ -90,6 +90,21 @@ check-views: $(VIEW_CHECK_BASE)/final.def
 	if [ $$fast -ne 0 ]; then echo "views check: $$misses misses, or a step that could not run"; exit 1; fi; \
 	echo "views check: the fast grade passes"
 
+# The grade's views with the base's Liberty models in place of its own.
+# Their port timing is that of the 1.06 GHz layout, which the grade's
+# flat timing does not match.
+VIEW_CHECK_BAD := $(VIEW_CHECK_OUT)/bad_fast
+
+check-views-fails: $(VIEW_CHECK_BASE)/final.def
+	@rm -rf $(VIEW_CHECK_BAD) && mkdir -p $(VIEW_CHECK_BAD)/views
+	@for file in $(abspath $(wildcard $(VIEW_CHECK_VIEWS)/fast/*)); do ln -s $$file $(VIEW_CHECK_BAD)/views/; done
+	@for corner in $(VIEW_CORNERS); do \
+	  ln -sf $(abspath $(VIEW_CHECK_VIEWS)/base/$(TOP)_$$corner.lib) $(VIEW_CHECK_BAD)/views/$(TOP)_$$corner.lib; \
+	done
+	@$(call expect_failure,views,$(call check_revision_views,fast,$(VIEW_CHECK_BASE),$(VIEW_CHECK_BAD)/views,$(FUNC_SDC),$(VIEW_CHECK_VIEWS)/base/$(TOP).lef,$(VIEW_CHECK_BAD)/run),$(VIEW_CHECK_BAD)/run/fast_model_SS.log,^MISS  fast SS )
+	@grep -q "^pass  fast LEF pin shapes: 0 of " $(VIEW_CHECK_BAD)/run/fast_pins.log \
+	  || { echo "the views check did not pass the grade's own pins in the bad case"; exit 1; }
+
 else
 
 check-views: $(VIEW_CHECK_BASE)/final.def $(VIEW_CHECK_ECO)/final.def
