@@ -39,6 +39,11 @@ foreach vt {L SL R} {
 set_dont_use {DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 set_dont_use *_ASAP7_75t_R
 
+# A grade may bar more cells, such as SLVT where the layout chooses it
+if {[info exists ::env(SFD_SYNTH_BARRED)] && $::env(SFD_SYNTH_BARRED) ne ""} {
+  set_dont_use $::env(SFD_SYNTH_BARRED)
+}
+
 # ------------------------------------------------------------------
 # Design
 # ------------------------------------------------------------------

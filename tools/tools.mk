@@ -16,7 +16,7 @@ TOOL_FILES     := tools/tools.mk tools/pnr_hook.tcl
 
 # $(call synthesize,FOLDER), with the grade's functional SDC
 synthesize = start=$$(date +%s); \
-             gatesyn tools/synth.tcl $(1) $(TOP) $(THREADS) $(FUNC_SDC) $(RTL_FILES) > $(1)/synth.log 2>&1 \
+             SFD_SYNTH_BARRED='$(SYNTH_BARRED)' gatesyn tools/synth.tcl $(1) $(TOP) $(THREADS) $(FUNC_SDC) $(RTL_FILES) > $(1)/synth.log 2>&1 \
              || { tail -20 $(1)/synth.log; exit 1; }; \
              echo $$(( $$(date +%s) - start )) > $(1)/synth.seconds
 
