@@ -50,7 +50,7 @@ open_script = start=$$(date +%s); \
 
 SDC_FILES  := $(FUNC_SDC) $(SHIFT_SDC) $(addprefix constraints/,func_mode.sdc shift_mode.sdc clocks.sdc pixel.sdc \
                 defect.sdc capture.sdc scan.sdc crossings.sdc)
-FLOW_FILES := flow/settings.tcl flow/measure.tcl $(GRADE_SETTINGS) $(TOOL_FILES)
+FLOW_FILES := flow/settings.tcl flow/measure.tcl flow/report.tcl flow/vt.tcl $(GRADE_SETTINGS) $(TOOL_FILES)
 STAMP      := scripts/stamp.sh
 
 fast-%:
@@ -232,7 +232,7 @@ ifeq ($(GRADE),fast)
 check-floorplan-fails: $(BUILD)/placed.odb
 	$(call layout,bad_pin,tests/cases/bad_pin.tcl)
 	@$(call expect_failure,floorplan,$(call layout_check,check_bad_pin,scripts/check_floorplan.tcl,$(BUILD)/bad_pin.odb),$(BUILD)/check_bad_pin.log,^floorplan check: 1 misses)
-	@grep -q '^MISS  [0-9]* pins of $(notdir $(OUTLINE_LEF)), 1 moved or reshaped {defect_valid}' $(BUILD)/check_bad_pin.log || \
+	@grep -q '^MISS  [0-9]* pins of $(notdir $(OUTLINE_LEF)), 1 moved or reshaped defect_valid,' $(BUILD)/check_bad_pin.log || \
 	  { echo "the floorplan check missed the moved pin"; exit 1; }
 
 else

@@ -18,7 +18,8 @@ proc slvt_twin {master_name} {
   return $twin
 }
 
-proc slvt_share {block} {
+# Logic cells and SLVT cells, without memories, taps and fillers
+proc slvt_count {block} {
   set cells 0
   set slvt 0
   foreach inst [$block getInsts] {
@@ -31,7 +32,7 @@ proc slvt_share {block} {
       incr slvt
     }
   }
-  return [expr {$cells ? double($slvt) / $cells : 0.0}]
+  return [list $cells $slvt]
 }
 
 # ESTIMATE is the parasitics estimate of the stage, placement or
@@ -64,9 +65,8 @@ proc swap_to_slvt {target ceiling rounds path_count estimate} {
         }
       }
     }
-    set share [slvt_share $block]
-    set total [llength [$block getInsts]]
-    set room [expr {int(($ceiling - $share) * $total)}]
+    lassign [slvt_count $block] total slvt
+    set room [expr {int($ceiling * $total) - $slvt}]
     if {![dict size $cells] || $room <= 0} {
       break
     }
@@ -82,8 +82,9 @@ proc swap_to_slvt {target ceiling rounds path_count estimate} {
     }
     set_dont_use *_ASAP7_75t_SL
     incr swapped $count
+    lassign [slvt_count $block] total slvt
     puts [format "vt: round %d, %d paths under %.1f ps, %d cells to SLVT, share %.2f%%" \
-      $round [llength $paths] $target $count [expr {100.0 * [slvt_share $block]}]]
+      $round [llength $paths] $target $count [expr {100.0 * $slvt / max(1, $total)}]]
   }
   estimate_parasitics -$estimate
   return $swapped

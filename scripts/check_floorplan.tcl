@@ -30,6 +30,43 @@ proc verdict {ok text} {
   }
 }
 
+# Shapes of an abstract's supply pins: {net {layer x0 y0 x1 y1} ...}, in
+# microns
+proc lef_supply_shapes {file} {
+  set source [open $file]
+  set lines [split [read $source] \n]
+  close $source
+  set shapes {}
+  set port ""
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN {
+        set port [lindex $words 1]
+        set use ""
+        set layer ""
+      }
+      USE {
+        set use [lindex $words 1]
+      }
+      LAYER {
+        set layer [lindex $words 1]
+      }
+      RECT {
+        if {$port ne "" && $use in {POWER GROUND}} {
+          dict lappend shapes $port [list $layer {*}[lrange $words 1 4]]
+        }
+      }
+      END {
+        if {[lindex $words 1] eq $port} {
+          set port ""
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
 proc property {name} {
   global block
   set found [odb::dbDoubleProperty_find $block $name]
@@ -172,6 +209,32 @@ if {$outline_lef ne ""} {
   set signal_ports [llength [lmap bterm [$block getBTerms] { expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : 1} }]]
   verdict [expr {![llength $moved] && $signal_ports == $count}] \
     "$count pins of [file tail $outline_lef], [llength $moved] moved or reshaped [lrange $moved 0 3], $signal_ports signal ports here"
+
+  # The supply pins are the M7 straps of the grid
+  set supply_text {}
+  set supply_same 1
+  dict for {net rects} [lef_supply_shapes $outline_lef] {
+    set wanted [lsort [lmap rect $rects {
+      list [lindex $rect 0] {*}[lmap value [lrange $rect 1 4] { expr {round($value * $dbu)} }]
+    }]]
+    set straps {}
+    set db_net [$block findNet $net]
+    if {$db_net ne "NULL"} {
+      foreach swire [$db_net getSWires] {
+        foreach wire [$swire getWires] {
+          if {![$wire isVia] && [[$wire getTechLayer] getName] eq [lindex $wanted 0 0]} {
+            lappend straps [list [[$wire getTechLayer] getName] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+          }
+        }
+      }
+    }
+    if {[lsort $straps] ne $wanted} {
+      set supply_same 0
+    }
+    lappend supply_text "$net [llength $straps] of [llength $wanted]"
+  }
+  verdict [expr {$supply_same && [llength $supply_text] == 2}] \
+    "supply straps equal to the pins of [file tail $outline_lef]: [join $supply_text {, }]"
 }
 
 set capture_ok 1

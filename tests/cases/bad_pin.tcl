@@ -14,12 +14,14 @@ set block [ord::get_db_block]
 
 # defect_valid moves one pin pitch (four M4 tracks) north on the east
 # edge, a place that no other pin holds
-set box [lindex [[lindex [[$block findBTerm defect_valid] getBPins] 0] getBoxes] 0]
-set pitch [expr {4 * [[[$block getTech] findLayer M4] getPitch]}]
 set bpin [lindex [[$block findBTerm defect_valid] getBPins] 0]
+set box [lindex [$bpin getBoxes] 0]
+set layer [$box getTechLayer]
+set pitch [expr {4 * [$layer getPitch]}]
+set shape [list [$box xMin] [expr {[$box yMin] + $pitch}] [$box xMax] [expr {[$box yMax] + $pitch}]]
 $bpin setPlacementStatus PLACED
 odb::dbBox_destroy $box
-odb::dbBox_create $bpin [[$box getTechLayer] getName] [$box xMin] [expr {[$box yMin] + $pitch}] [$box xMax] [expr {[$box yMax] + $pitch}]
+odb::dbBox_create $bpin $layer {*}$shape
 $bpin setPlacementStatus FIRM
 
 write_db $build_dir/bad_pin.odb
