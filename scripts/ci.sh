@@ -27,19 +27,36 @@ step() {
 
 # A sign-off run passes here only with PARTIAL or OPEN as its verdict
 signoff_step() {
-  local out=$1
-  shift
-  signoff run signoff/sfd.toml "$@" --out "$out" -j 4 > "$out.log" 2>&1
+  local config=$1
+  local out=$2
+  shift 2
+  signoff run "$config" "$@" --out "$out" -j 4 > "$out.log" 2>&1
   local status=$?
   tail -25 "$out.log"
   [ $status -eq 0 ] || return 1
   tail -1 "$out.log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
+# The result of a step that ran in the background
+background_step() {
+  local pid=$1
+  local output=$2
+  wait "$pid"
+  local status=$?
+  cat "$output"
+  return $status
+}
+
 mkdir -p build/signoff
+function_checks=lock,design,bench,coverage,mutants
+
+# Function of the 1.20 GHz grade, beside the base's steps
+signoff_step signoff/sfd_fast.toml build/signoff/ci-fast-function --only $function_checks \
+  > build/signoff/ci-fast-function.out 2>&1 &
+fast_function=$!
 
 # Function: lock, design, bench, coverage and mutants
-step function signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants
+step function signoff_step signoff/sfd.toml build/signoff/ci-function --only $function_checks
 
 # Flow through global placement, with the floorplan and scan checks
 step flow make ci-flow
@@ -50,6 +67,14 @@ step equivalence make equiv
 
 # Constraints and taps of the placed layout
 step early make early
+
+# The 1.20 GHz grade: its function, and its flow through placement in
+# the base's outline, which builds the base's abstract first
+step fast-function background_step $fast_function build/signoff/ci-fast-function.out
+step fast-flow make fast-ci-flow
+step fast-floorplan-check-fails make fast-check-floorplan-fails
+step fast-equivalence make fast-equiv
+step fast-early make fast-early
 
 echo
 for name in "${failures[@]}"; do

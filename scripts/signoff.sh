@@ -1,16 +1,18 @@
 #!/usr/bin/env bash
 # ==================================================================
-# signoff.sh : both revisions from RTL to sign-off verdict
+# signoff.sh : every level from RTL to sign-off verdict
 # ==================================================================
 
-# SIGNOFF_FLAGS (for example --record or --release) go to both sign-off
-# runs. Every step runs even after a failure, so that one run shows all
-# that is left.
+# SIGNOFF_FLAGS (for example --record or --release) go to every sign-off
+# run, and FAST_SIGNOFF_FLAGS, where set, replace them for the 1.20 GHz
+# grade alone. Every step runs even after a failure, so that one run
+# shows all that is left.
 
 set -u
 cd "$(dirname "$0")/.."
 
 flags=${SIGNOFF_FLAGS:-}
+fast_flags=${FAST_SIGNOFF_FLAGS-$flags}
 threads=${THREADS:-8}
 log=build/signoff.log
 mkdir -p build/signoff
@@ -37,18 +39,21 @@ step() {
 signoff_level() {
   local config=$1
   local out=$2
-  signoff run "$config" --out "$out" -j 4 $flags > "$out.log" 2>&1
+  shift 2
+  signoff run "$config" --out "$out" -j 4 "$@" > "$out.log" 2>&1
   local status=$?
   tail -40 "$out.log"
   [ $status -eq 0 ] && tail -1 "$out.log" | grep -q '^SIGNOFF PASS'
 }
 
 # ------------------------------------------------------------------
-# Layouts and views
+# Layouts and views of release 1.0, which must rebuild byte for byte
 # ------------------------------------------------------------------
 
 step base-layout        make finish THREADS="$threads"
 step eco-layout         make eco THREADS="$threads"
+step frozen             make check-frozen
+step frozen-bad         make check-frozen-fails
 step final-timing       make -j 4 timing eco-timing THREADS=2
 step views              make views
 
@@ -73,17 +78,40 @@ step views-check        make check-views
 step views-check-bad    make check-views-fails
 
 # ------------------------------------------------------------------
+# The 1.20 GHz grade, in the base's outline and on its pins
+# ------------------------------------------------------------------
+
+fast=build/sfd_fast/final.odb
+step fast-layout        make fast-finish THREADS="$threads"
+step fast-timing        make -j 4 fast-timing THREADS=2
+step fast-views         make fast-views
+step fast-floorplan     make fast-check-floorplan
+step fast-floorplan-bad make fast-check-floorplan-fails
+step fast-scan          make fast-check-scan LAYOUT=$fast
+step fast-scan-bad      make fast-check-scan-fails LAYOUT=$fast
+step fast-four-state    make fast-check-xprop
+step fast-four-state-bad make fast-check-xprop-fails
+step fast-skew          make fast-check-skew LAYOUT=$fast
+step fast-skew-bad      make fast-check-skew-fails LAYOUT=$fast
+step fast-vt            make fast-check-vt LAYOUT=$fast
+step fast-vt-bad        make fast-check-vt-fails LAYOUT=$fast
+step fast-views-check   make fast-check-views
+step fast-views-check-bad make fast-check-views-fails
+
+# ------------------------------------------------------------------
 # Sign-off of each level, one at a time
 # ------------------------------------------------------------------
 
-step signoff-sfd        signoff_level signoff/sfd.toml build/signoff/sfd
-step signoff-sfd_eco    signoff_level signoff/sfd_eco.toml build/signoff/sfd_eco
+step signoff-sfd        signoff_level signoff/sfd.toml build/signoff/sfd $flags
+step signoff-sfd_eco    signoff_level signoff/sfd_eco.toml build/signoff/sfd_eco $flags
+step signoff-sfd_fast   signoff_level signoff/sfd_fast.toml build/signoff/sfd_fast $fast_flags
 
 echo
 printf '%s\n' "${results[@]}" > build/signoff.summary
+levels="sfd and sfd_eco with '${flags}', sfd_fast with '${fast_flags}'"
 if [ $failed -eq 0 ]; then
-  echo "make signoff: all ${#results[@]} steps pass, both levels SIGNOFF PASS"
+  echo "make signoff: all ${#results[@]} steps pass, every level SIGNOFF PASS ($levels)"
 else
-  echo "make signoff: $failed of ${#results[@]} steps FAIL, see $log"
+  echo "make signoff: $failed of ${#results[@]} steps FAIL ($levels), see $log"
 fi
 [ $failed -eq 0 ]
