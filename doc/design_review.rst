@@ -148,3 +148,154 @@ S1 to S4 from a second one.
      - A pixel reset keeps the active settings and discards every write not
        yet active, in the FIFO and the pending slots (specification 2.5, 7.3).
      - Bench run ``pix_reset`` with a write pending.
+
+2. The 1.20 GHz grade
+=====================
+
+The plan of the 1.20 GHz grade (specification, section 16) was reviewed
+the same way, by reviewers who had only the requirements and the
+specification. F1 to F3 come from the review of the grade's plan before
+its work began, F4 to F16 from the review of the changed specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Outline: with the die sized from the netlist's area at 52%, one added
+       32-bit register moves the core from 480 to 481 rows and every pin
+       with it, while the die-area goal alone would still pass.
+     - high
+     - The grade's floorplan takes the die and every pin from the base's
+       abstract (specification 16.6).
+     - ``make fast-check-floorplan`` compares the die, each signal pin and
+       the supply straps with the abstract; its bad case moves
+       ``defect_valid`` one pin pitch and fails.
+   * - F2
+     - Frozen revisions: rebuilding the 1.06 GHz base from the new RTL would
+       rerun its clock tree and move every cell under the top's integrated
+       base and its ECO.
+     - high
+     - The grade's RTL is a set of derivative files, and every grade option
+       in a shared script defaults to the 1.0 behaviour (16.1).
+     - ``make check-frozen`` in ``make signoff`` holds both revisions' DEF
+       and GDS to release 1.0's hashes; its bad case adds one DEF line.
+   * - F3
+     - Release of a missed grade: under ``--release`` a pending row fails,
+       and a period longer than the locked one is no sign-off result.
+     - high
+     - ``make signoff`` takes ``FAST_SIGNOFF_FLAGS`` for the grade apart
+       from the others and names each level's flags in its summary line;
+       the SDC's period stays the locked 833 ps.
+     - ``scripts/signoff.sh``; the grade closed, so release 1.1 ran every
+       level with ``--release``.
+   * - F4
+     - The scan enable's flow-only multicycle of 12 edges also reached the
+       clk_pix flops, where 12 edges are 15 ns, beyond one 10 ns shift
+       period.
+     - medium
+     - One multicycle for each capturing clock: 12 edges of ``clk_core``
+       and 8 of ``clk_pix`` (16.5).
+     - ``constraints/func_fast.sdc``; sign-off's ``exceptions`` check.
+   * - F5
+     - Supply pins: the plan took only the signal pins from the abstract,
+       while the M7 straps, the block's supply pins, follow the grid and
+       could move with the macro rows.
+     - high
+     - The floorplan check compares the supply straps with the abstract's
+       supply pins as well (16.6).
+     - ``make fast-check-floorplan``: 24 of 24 straps of each rail equal.
+   * - F6
+     - IR drop: the grade's memories draw 54.3 mW against the base's
+       48.0 mW, and a top that takes its share from the base's drop can
+       exceed 3% with the grade.
+     - high
+     - Where the top holds the grade, its share is what the grade's own
+       drop leaves (16.6); the integration notes give that drop.
+     - ``doc/integration.rst`` section 8; sign-off's ``ir`` check at 3%.
+   * - F7
+     - The plan did not say which top the grade serves: with the ECO's
+       image store, the north pins move 60 um and the budgets are 470 ps.
+     - medium
+     - The grade serves the top that holds the base; no ECO of the grade
+       is planned (16.1).
+     - Stated only.
+   * - F8
+     - Vt ceiling: nothing said what happens when the query wants more
+       than the 20% ceiling, and the 20 ps guard takes SLVT on paths that
+       section 11 would leave in LVT.
+     - medium
+     - The rounds stop at the ceiling and the repair and sign-off judge
+       the rest; the 20 ps guard counts as failing in LVT for this grade
+       (16.5).
+     - ``make fast-check-vt``; sign-off's ``slack`` check.
+   * - F9
+     - Scan chain order by clock net: "half stripe" was undefined, and no
+       rule kept synchronizer stages out of the chains.
+     - medium
+     - The stripe halves are defined, and the synchronizers stay out of
+       the chains as in the base (16.5, 14).
+     - ``make fast-check-floorplan`` (chains whole, balanced);
+       ``make fast-check-scan``; sign-off's ``crossings`` check.
+   * - F10
+     - Utilization: the grade has no target, and the bands' common density
+       could need a core wider than the die.
+     - medium
+     - The bands share the base's core in proportion to their area, and
+       the starting utilization is reported, not held to 52% (16.6).
+     - ``make fast-check-floorplan`` prints it; run 013.
+   * - F11
+     - Mask rewrite timing: the plan's "one cycle later" did not match a
+       count in period cycles, and 16 writes seemed to have 16 free cycles.
+     - medium
+     - The rewrite's cycles are given: reads 90 to 105, rule and writes
+       from 93, the next gain read at 110 (``+ 64 F``); writes take only
+       cycles without a gain read and may run on between them (16.3).
+     - Tracker assertions on gain reads of rewritten words and on the
+       floor limit, in every bench run.
+   * - F12
+     - Tracker latency stated two ways (6 stages against a write request
+       five cycles after the read).
+     - medium
+     - The write request of a visit read in cycle ``v`` is in ``v + 5``
+       (16.2, 16.3).
+     - Tracker unit bench ``tests/unit/sfd_fast_peak_tracker_tb.sv``.
+   * - F13
+     - The cycle at which the tracker takes the next tile's settings was
+       not given, and tile m's frame-31 updates and peak rule run into the
+       next period.
+     - medium
+     - The settings load with the tile's first visit, in cycle 53, after
+       the last update (25) and the rule (45) of the previous tile (16.3).
+     - Tracker assertions on settings replaced while an update or the
+       rule needs them, in every bench run; bench runs ``config`` and
+       ``learn_hold``.
+   * - F14
+     - The unchanged transposes, row engine and sequencer must follow the
+       new latency, and the plan did not say how.
+     - medium
+     - Every offset, lag and bound derives from ``sfd_pkg``'s latencies
+       (16.1).
+     - The transposes' lag assertions, in every bench run.
+   * - F15
+     - A whole-word write of the tracker would put back the other field's
+       old value when both fields of a word are visited within five cycles
+       (column 0, word 4, visits 57 to 60).
+     - low
+     - The plan now states the per-field write mask, which the RTL has
+       had since 1.0 (16.2).
+     - Tracker unit bench, whose column 0 revisits a word 1 to 5 cycles
+       apart.
+   * - F16
+     - The output budget of 380 ps leaves 423 ps at 833 ps for insertion
+       delay, clock-to-output and the pin buffer, with no cap on the
+       tree's insertion delay.
+     - low
+     - None: sign-off times every output port against its budget, and the
+       grade's outputs pass.
+     - Sign-off's ``slack`` check, port paths of run ``sfd_fast``.

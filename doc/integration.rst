@@ -202,3 +202,70 @@ section 5 are estimates. The Liberty view models the functional mode only,
 with ``scan_en`` low, and leaves out the crossing bounds between the clocks,
 which no port path passes. The netlist view is
 not compared with the layout or the RTL by any check.
+
+8. The 1.20 GHz grade
+=====================
+
+The grade ``sfd_fast`` drops into the slot of the base revision: its die,
+its signal pins and its M7 supply straps are the base's, shape for shape,
+and its port budgets in ps are the base's. ``clk_core`` runs at 833 ps. It
+has no ECO revision, so it serves a top floorplan that holds the base's
+north capture span. ``make fast-views`` writes its views into
+``build/views/fast/``, and ``make fast-check-views`` checks them as section
+7 describes, with its pins against the base's abstract.
+
+8.1 Clock insertion
+-------------------
+
+The mean clock arrival at the grade's registers, to which the top must
+balance its tree, is listed below for each corner (sign-off run
+``fast2``, figures ``clock_arrival_*``).
+
+========  ===========  ========  ========  ========
+Clock     Mode         SS        FF        TT
+========  ===========  ========  ========  ========
+clk_core  func, shift  221.3 ps  139.4 ps  168.4 ps
+clk_pix   func, shift  170.8 ps  95.9 ps   122.7 ps
+========  ===========  ========  ========  ========
+
+8.2 Port timing
+---------------
+
+The worst slack of each port group in the flat timing of ``make
+fast-check-views`` on the layout of run ``fast2`` is listed below in ps. The
+grade's Liberty views agree with it within 1 ps at every corner.
+
+=============  =========  ========
+Port group     Setup, SS  Hold, FF
+=============  =========  ========
+Pixel stream   +415.4     +7.6
+Defect stream  +114.3     +15.8
+Capture in     +212.3     +14.9
+Capture out    +213.3     +28.9
+=============  =========  ========
+
+The table leaves out the common clock path that an output's register
+shares with the budgets' reference register inside the block, which a top
+does not get. Sign-off's timing takes it, and reads the capture outputs
+10.4 ps better at SS (+223.7 ps).
+
+8.3 Power and drop
+------------------
+
+For the drop analysis the memories take 3.40 mW for each 256x64 and
+2.26 mW for each other macro, the base's figures scaled with the clock.
+Sign-off run ``fast2`` gave the figures below at SS with the workload's
+activity.
+
+=========================  =============
+Figure                     Value
+=========================  =============
+Power, whole block         185.9 mW
+Power of the memories      157.1 mW
+Leakage                    3.38 mW
+Static IR drop, VDD / VSS  1.29% / 1.80%
+=========================  =============
+
+Where the top holds this grade, its share of the 3% per rail is what is
+left after the grade's drop above, not the base's. The memories' power is
+assumed, so power and drop are estimates, as for the base.

@@ -26,7 +26,9 @@ The block also carries the top level's 256-bit capture bus from its south
 edge to its north edge through exactly two register stages.
 
 The channel is one flat level, ``sfd``, with the top module ``sfd_top``. It
-is built in ASAP7 and runs at 1.06 GHz (943 ps) at SS, 0.63 V, 100 C. The
+is built in ASAP7 and runs at 1.06 GHz (943 ps) at SS, 0.63 V, 100 C. A
+second speed grade, ``sfd_fast``, runs the same function at 1.20 GHz
+(833 ps) in the same outline and on the same pins (section 16). The
 ports, the stream protocols, the configuration registers and the record
 formats are given in the interface specification (``interface.rst``).
 
@@ -38,14 +40,16 @@ formats are given in the interface specification (``interface.rst``).
 
 The two clocks are listed below.
 
-=========  ======  ========  ===========================================
-Clock      Period  Source    Clocks
-=========  ======  ========  ===========================================
-clk_core   943 ps  south     all logic but the write side of the pixel FIFO
-clk_pix    1.25 ns west      pixel port, FIFO write side, its synchronizers
-=========  ======  ========  ===========================================
+========  =======  ======  ==============================================
+Clock     Period   Source  Clocks
+========  =======  ======  ==============================================
+clk_core  943 ps   south   all logic but the write side of the pixel FIFO
+clk_pix   1.25 ns  west    pixel port, FIFO write side, its synchronizers
+========  =======  ======  ==============================================
 
-The clocks are asynchronous to each other. Setup uncertainty is 30 ps on
+In the 1.20 GHz grade ``clk_core`` has a period of 833 ps and every other
+figure of this section stands. The clocks are asynchronous to each other.
+Setup uncertainty is 30 ps on
 clk_core and 35 ps on clk_pix, hold uncertainty 8 ps on both, with 5% OCV on
 cells and nets.
 
@@ -652,3 +656,232 @@ from the input stream and the settings, and the self-checking testbench
 (``tb/``) compares the defect stream word for word against it. Records that
 the queue drops are matched against the drop counts of the status records.
 The bench runs are listed in ``tb/README.rst``.
+
+16. The 1.20 GHz grade
+======================
+
+16.1 Scope
+----------
+
+The grade ``sfd_fast`` runs ``clk_core`` at 833 ps at SS, 0.63 V, 100 C. Its
+function, ports, pin places, die (263.52 x 131.76 um), port budgets in ps,
+uncertainties, OCV, skew and Vt limits, routing layers and IR-drop limit
+are those of the 1.06 GHz base. The top's share of the port paths is wire
+and logic that does not get faster with the block's clock, so the
+budgets stay 560, 380 and 380 ps. For the drop analysis the memories take
+3.40 mW for each 256x64 and 2.26 mW for each other macro, the base's
+figures scaled with the clock.
+
+The base and the ECO revision are frozen: the top has integrated the base
+with its insertion delays and views, and the ECO revision is an ECO of
+that base. Their RTL, constraints and layout settings therefore stay as
+released, and every option that the grade adds to a shared script
+defaults to the 1.0 behaviour. ``make signoff`` rebuilds both revisions
+and compares their DEF and GDS with the hashes of release 1.0
+(``signoff/release-1.0.sha256``). The grade is a derivative of the base,
+for the top's floorplan that holds the base: it has the base's pins and
+budgets, and no ECO of the grade exists. Its own files are listed below.
+
+==================  ==============================  =====================================
+Item                1.06 GHz revisions              1.20 GHz grade
+==================  ==============================  =====================================
+Design description  ``design.json``                 ``design_fast.json``
+RTL                 ``rtl/*.sv``                    ``rtl/*.sv``, eight modules and the
+                                                    package from ``rtl/fast/``
+Constraints         ``func.sdc``, ``shift.sdc``     ``func_fast.sdc``, ``shift_fast.sdc``
+Layout settings     ``flow/settings.tcl``           the same, then ``flow/fast.tcl``
+Die and pins        sized at 52% utilization        the base's abstract
+Build folder        ``build/sfd``, ``build/eco``    ``build/sfd_fast``
+Sign-off            ``sfd.toml``, ``sfd_eco.toml``  ``sfd_fast.toml``
+==================  ==============================  =====================================
+
+Every depth, offset, lag, assertion bound and fixed point of the engines,
+transposes and sequencer is derived from the latencies in ``sfd_pkg``, so
+the unchanged modules follow ``FFT_LATENCY`` of the grade's package. A
+file in ``rtl/fast/`` keeps the name, module name and ports of the 1.0
+file that it replaces and differs from it only where the clock needs it,
+so that comparing the two shows each change. Both constraint sets source
+the same mode bodies (``func_mode.sdc``, ``shift_mode.sdc``) and differ in
+the periods and the crossing bound, which is one ``clk_core`` period.
+
+16.2 Changes in the RTL
+-----------------------
+
+Each change answers a path class that failed when the 1.0 layout was timed
+at 833 ps (run 010 of ``runs/``). The function is unchanged, bit for bit,
+and throughput stays one tile per 2,048 cycles.
+
+========================  ============================================================  =========
+Module                    Change                                                        Latency
+========================  ============================================================  =========
+``sfd_fft_twiddle``       The table is read a cycle ahead into registers, the           4 (3)
+                          pre-addition follows. Each 16-bit factor is split into four
+                          nibbles, whose products take one cycle and their sum the
+                          next, ahead of the final sum and rounding.
+``sfd_fft_rotator``       11585 is taken as three two-term parts with one product       4 (3)
+                          each, summed in the next cycle.
+``sfd_fft32``             Offsets follow the new stage latencies, and the twiddle's     44 (42)
+                          exponent leaves a cycle earlier.
+``sfd_pkg``               ``FFT_LATENCY`` is 44.
+``sfd_column_engine``     The mask multiply takes the gain in nibbles: partial          3 (2)
+                          products, their sum with rounding and saturation, then
+                          the reorder buffer write.
+``sfd_peak_tracker``      The magnitude spans stages 2 and 3. Stage 4 registers the     6 (5)
+                          youngest of the stored and forwarded averages for all but
+                          the previous visit, with its shift and borrow, and the loop
+                          is stage 5. The floor limit takes three stages.
+``sfd_detector_cluster``  The window's edge masks go into the line buffer's valid       2 (2)
+                          bits as each pixel is decided, and the line buffer holds
+                          each pixel's current root, rewritten on every merge, so the
+                          lookup reads no alias table.
+``sfd_detector``          The record readout starts from registered indices, and the    0 (0)
+                          hit count is taken one cycle later, still final when the
+                          tile's last pixel has been decided.
+``sfd_record_queue``      Every count holds its value plus a registered step flag, and  0 (0)
+                          the prefetch entries load with an enable that does not
+                          depend on ``defect_ready``, which then reaches only the
+                          output register's clock gate and six one-bit registers.
+========================  ============================================================  =========
+
+The latencies are in cycles, those of 1.0 in parentheses; the tracker's is
+that of a visit from its input register to its write request, so a visit
+whose read request is in cycle ``v`` requests its write in ``v + 5`` (1.0:
+``v + 4``). The write takes one field of the word by the wrapper's 64-bit
+write mask, so the other field of the word is never written back.
+
+16.3 Depths and fixed points
+----------------------------
+
+With ``L = 44`` the lags of section 9.1 are ``lag A = R - C + L + 7 = 83`` and
+``lag B = C - R + L + 71 = 83`` with ``R = 40`` and ``C = 8``, 11 cycles inside
+their bound of 94. The fixed points that move are listed below; the others
+of section 9.1 stand.
+
+==========================================  ====================  ====================
+Event                                       1.06 GHz              1.20 GHz
+==========================================  ====================  ====================
+First gain request                          44                    46
+Tracker visit of column ``c``, position t   ``51 + 64 c + t``     ``53 + 64 c + t``
+Last tracker visit (column 31)              18 of the next        20 of the next
+Tracker write request, visit read in ``v``  ``v + 4``             ``v + 5``
+First residual pixel, last residual pixel   397, 1915             399, 1917
+Residual pixel ``(y, x)``                   ``397 + 64 y + 2 x``  ``399 + 64 y + 2 x``
+==========================================  ====================  ====================
+
+Column ``c`` lies in the reorder buffer from cycle ``55 + 64 c`` to
+``86 + 64 c`` and is read from ``103 + 64 c`` to ``134 + 64 c``, and column
+``c + 2`` overwrites it from ``183 + 64 c``.
+
+The mask rewrite of frame ``F`` starts at its last update's write request,
+three cycles later in the period than in 1.0 (two from the visits, one
+from the tracker's extra stage), while the gain reads move two. With the
+frame's last write request in cycle ``89 + 64 F``, the words are read again
+in cycles ``90`` to ``105 + 64 F`` (8 words for frames 0 and 16), the floor
+limit is final at ``93 + 64 F``, and the peak rule and the mask writes run
+from ``93 + 64 F``. The first gain read of frame ``F + 1`` is at
+``110 + 64 F``. A write takes only a cycle without a gain read, since the
+mask port serves gain reads first, so the writes may run on into the next
+frame between its gain reads, as in 1.0. No gain read touches a word
+before its rewrite, which an assertion in the tracker checks at every
+read, and a second one checks that the floor limit is final at every
+peak rule.
+
+The tracker loads a tile's settings with the tile's first visit, in cycle
+53. The previous tile's last updates (to cycle 25 of the period) and its
+peak rule (to cycle 45) end before then, and two assertions check that no
+update or rule is still in flight when the settings change.
+
+16.4 The tracker's update loop
+------------------------------
+
+A field can be visited in consecutive cycles (the bins 8 and 24 of column
+0 share one), so the update of one visit feeds the next in the following
+cycle and the loop stays one cycle long. What it holds at 833 ps:
+
+- the select of the previous visit's result ``u1_average`` against the
+  stage-4 register ``s5_base``, which is zero when that select is taken;
+- the shift of ``u1_average`` by ``LEARN_SHIFT``, as a one-hot AND-OR whose
+  select is registered at the tile's settings load and gated in stage 4;
+- the borrow, a 15-bit compare of the fractions;
+- ``A + ~(A >> s) + (T >> s) + ~borrow`` with one carry chain, into
+  ``u1_average``.
+
+The write data is ``u1_average`` itself, so the write is outside the loop.
+Out of it are the field compares with the five visits in flight (stage 2),
+the select of the stored word or the updates of the visits two to five
+back, with their shift and borrow (stage 4), and the target's shift and
+fraction (stage 4). A read is served by the memory only if the visit's
+write request came before it, so the visits one to five back are
+forwarded:
+
+=======  ==================  =====================  ==================
+Visit    Compared with       Forwarded from         Selected in stage
+=======  ==================  =====================  ==================
+V-1      ``s3_field``        ``u1_average``         5
+V-2      ``s4_field``        ``u1_average``         4
+V-3      ``s5_field``        ``u2_average``         4
+V-4      ``u1_field``        ``u3_average``         4
+V-5      ``u2_field``        ``u4_average``         4
+=======  ==================  =====================  ==================
+
+The two tracker memories stand at the south-east corner and face each
+other across their 14 um pin channel, where the wrappers' registers sit.
+The timing-driven placer puts the loop's registers and logic north of the
+west memory, by the channel's mouth, so that the read data, the write data
+and the loop stay within about 30 um of each other. Each run reports the
+loop's own slack (``tracker update loop`` in the stage summaries and in
+``make timing``).
+
+16.5 Timing, threshold voltages and hold
+----------------------------------------
+
+A register path has 833 ps, less 30 ps of uncertainty, 5% derate and about
+80 ps of clock-to-output and setup, so about 680 ps of logic. Synthesis maps
+LVT alone. SLVT is then chosen by query from the layout's timing: after
+placement, behind the clock tree and on the global routes, every LVT logic
+cell on a setup path with less than 20 ps of slack at SS takes its SLVT
+twin, which has the same footprint and pins, in rounds until no path is
+left below 20 ps or a 20% ceiling is reached (``flow/vt.tcl``). The 20 ps
+cover what the later stages lose, so in this grade a path that misses
+by less than that in LVT also counts as failing in LVT (section 11). No
+repair picks SLVT on its own. Flops and clock gates keep their threshold.
+At the ceiling the rounds stop, and the setup repair and sign-off's
+setup check judge what is left; sign-off's limit stays 25%.
+
+Where the layout flow leaves ``scan_en`` open, its paths to the SE and
+test-enable pins are timed only for their hold repair. Both sign-off modes
+hold ``scan_en`` constant, so the paths have no setup check in sign-off.
+``func_fast.sdc`` moves their setup check, under the flow's ``scan_free``
+switch alone, to the edge that ends one 10 ns shift period of each clock
+(the twelfth of ``clk_core``, the eighth of ``clk_pix``), and keeps the hold
+check at the launch edge. The exception cannot hide a sign-off path,
+because sign-off never sets ``scan_free``, and it asks the flow for no
+more than the shift rate of section 2.2 asks of these paths.
+
+Each clk_core chain takes a horizontal stripe of rows and runs out along
+the lower half of the stripe and back along the upper half (section 14).
+In this grade the flops of one clock net (the port's or one clock gate's)
+follow each other within each half, the groups in the order of their mean
+x, so that a chain crosses between gated branches of the tree once a
+group. The chains keep their members and lengths, and the synchronizers
+stay out of them. The capture stages and the memories are clocked as in
+the base.
+
+16.6 Floorplan
+--------------
+
+The floorplan takes the die and every signal pin from the base's abstract
+(``build/views/base/sfd_top.lef``), so each pin has the base's layer and
+rectangle. The bands share the base's core in proportion to their cell and
+macro area, and the macro rows, grid, capture stages and keep-outs follow
+by the base's rules. The requirement's 52% sizes the base's die, so the
+grade has no utilization target: its starting utilization is what its
+netlist gives in the base's core, and it is reported. The floorplan check
+compares the die, every signal pin and the supply pins (the M7 straps)
+with the abstract. The placer's target density is 0.56, against 0.62 in
+the base, because the grade's netlist at 0.62 overflowed the global route
+by one or two gcell edges in the east band.
+
+The block's static IR drop adds to the top's. Where the top holds this
+grade, the top's share of the 3% is what is left after the grade's own
+measured drop, which the integration notes give.

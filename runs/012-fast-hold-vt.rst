@@ -14,16 +14,16 @@ Hold buffers
 those pins' class. On the release 1.0 base layout the trim stage added
 2,202 of its 7,360 hold buffers, and the layout as a whole holds these:
 
-==============================  ========  ========  ========
-Ends served                     1.0 base  ``fast0``  ``fast-h3``
-==============================  ========  ========  ========
-Scan inputs (SI)                4,465     5,367     824
-Memory inputs                   2,202     2,492     2,391
-Capture stage 1 inputs          287       260       418
-Register data inputs            330       564       400
-Other                           76        41        84
-Total                           7,360     8,726     4,116
-==============================  ========  ========  ========
+======================  ========  =========  ===========
+Ends served             1.0 base  ``fast0``  ``fast-h3``
+======================  ========  =========  ===========
+Scan inputs (SI)        4,465     5,367      824
+Memory inputs           2,202     2,492      2,391
+Capture stage 1 inputs  287       260        418
+Register data inputs    330       564        400
+Other                   76        41         84
+Total                   7,360     8,726      4,116
+======================  ========  =========  ===========
 
 Of the 2,202 buffers that the trim stage added in 1.0, 1,984 (90%) serve
 scan inputs and 58 the capture inputs. The scan inputs are the largest
@@ -80,16 +80,16 @@ repairs without the step behind the tree, and the repairs then turned the
 placement's SLVT cells back to LVT and added 3,500 cells instead
 (``fast-h2``, stopped after the tree).
 
-===============================  ==========  ==========
-Figure                           ``fast0``   ``fast-h3``
-===============================  ==========  ==========
-Setup slack at SS (final timing)  +27.9 ps    +35.8 ps
-Hold slack at FF (final timing)   +8.58 ps    +8.69 ps
-SLVT share (own check)            about 13%   4.57%
-Hold buffers                      8,726       4,116
-Placed cells                      59,578      55,866
-Clock skew at SS, flow            29.6 ps     39.8 ps
-===============================  ==========  ==========
+================================  =========  ===========
+Figure                            ``fast0``  ``fast-h3``
+================================  =========  ===========
+Setup slack at SS (final timing)  +27.9 ps   +35.8 ps
+Hold slack at FF (final timing)   +8.58 ps   +8.69 ps
+SLVT share (own check)            about 13%  4.57%
+Hold buffers                      8,726      4,116
+Placed cells                      59,578     55,866
+Clock skew at SS, flow            29.6 ps    39.8 ps
+================================  =========  ===========
 
 Both runs hold the 1.0 RTL. The setup and hold figures are those of ``make
 timing`` (OpenRCX parasitics, one corner a session), which equalled

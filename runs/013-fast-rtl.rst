@@ -2,9 +2,9 @@
 .. 013-fast-rtl.rst : the RTL derivatives of the 1.20 GHz grade
 .. ==================================================================
 
-==========================================
+==============================================
 Run 013: RTL derivatives of the 1.20 GHz grade
-==========================================
+==============================================
 
 Changes and their reasons
 =========================

@@ -14,32 +14,55 @@ route, DRC the router's and sign-off's violations, and area the standard
 cell area. A dash marks a figure that the stage does not have, and "nk" a
 figure that was not kept.
 
-=======  =====  ====================  ======  ====  ======  ========  ===  ========  ==========================================
-Run      Rec.   Stage reached         WNS     TNS   Hold    Overflow  DRC  Area um2  Decision
-=======  =====  ====================  ======  ====  ======  ========  ===  ========  ==========================================
-synth    001    synthesis             nk      nk    \-      \-        \-   nk        ``TRANSFORM_WIDTH`` 16, 44,365 cells
-place0   002    placement             -260    nk    \-      \-        \-   nk        RVT free: failed setup; RVT barred
-place1   002    placement             +2.8    0     \-      \-        \-   nk        placement met timing, 53.3% utilization
-eq0      003    equivalence           \-      \-    \-      \-        \-   \-        undecided (exit 2); reset and scan held
-eq1      003    equivalence           \-      \-    \-      \-        \-   \-        equivalent (exit 0), synthesis and placed
-layout1  004    sign-off, no bench    +36.1   0     +3.0    nk        0    nk        IR drop 7.11% / 3.52% failed
-ir0      004    sign-off, IR only     \-      \-    \-      \-        \-   \-        drop of ``layout1`` at the record queue
-ir1      004    sign-off, IR only     +26.6   nk    nk      nk        nk   nk        M5 macro grid at 1.35 um: VDD 5.74%
-eco0     005    sign-off of the ECO   +14.0   0     +3.0    nk        0    9,564     passed but the drop (7.11%); no bench
-eco1     005    stopped               \-      \-    \-      \-        \-   \-        out of memory with two gate-level builds
-lay2     005    sign-off, no bench    +37.7   0     +4.7    nk        nk   nk        M7 offset 8.0 and M5 macro grid: VDD 1.59%
-sfd      005    complete sign-off     +35.0   0     +1.58   0         0    9,496     SIGNOFF PASS, 28 passed, record written
-sfd_eco  005    complete sign-off     +16.7   0     +1.57   0         0    9,515     SIGNOFF PASS, 29 passed
-release  005    release sign-off      +35.0   0     +1.58   0         0    9,496     SIGNOFF PASS, 29 passed, record within 2%
-sfd-trm  006    complete sign-off     +35.0   0     +7.36   0         0    9,624     SIGNOFF PASS, 29 passed, hold trimmed
-eco-trm  006    complete sign-off     +14.9   0     +7.43   0         0    9,644     SIGNOFF PASS, 30 passed, ECO on the trim
-ms1      008    ``make signoff``      +35.0   0     +7.36   0         0    9,624     all 20 steps pass; record written
-ms1 eco  008    ``make signoff``      +14.9   0     +7.44   0         0    9,644     SIGNOFF PASS sfd_eco, 28 passed
-rel1     009    ``make signoff``      +35.0   0     +7.36   0         0    9,624     release 1.0, SIGNOFF PASS sfd, 29 passed
-rel1 eco 009    ``make signoff``      +14.9   0     +7.43   0         0    9,644     release 1.0, SIGNOFF PASS sfd_eco, 30 passed
-ci       009    ``.ci/run``           \-      \-    \-      \-        \-   \-        5 passed, 0 failed on commit 551579e
-retimed  007    ``rtl`` check only    \-      \-    \-      \-        \-   \-        2,208 open points: no ``[[retimed]]``
-=======  =====  ====================  ======  ====  ======  ========  ===  ========  ==========================================
+========  =====  ====================  ======  ====  ======  ========  ===  ========  ==========================================
+Run       Rec.   Stage reached         WNS     TNS   Hold    Overflow  DRC  Area um2  Decision
+========  =====  ====================  ======  ====  ======  ========  ===  ========  ==========================================
+synth     001    synthesis             nk      nk    \-      \-        \-   nk        ``TRANSFORM_WIDTH`` 16, 44,365 cells
+place0    002    placement             -260    nk    \-      \-        \-   nk        RVT free: failed setup; RVT barred
+place1    002    placement             +2.8    0     \-      \-        \-   nk        placement met timing, 53.3% utilization
+eq0       003    equivalence           \-      \-    \-      \-        \-   \-        undecided (exit 2); reset and scan held
+eq1       003    equivalence           \-      \-    \-      \-        \-   \-        equivalent (exit 0), synthesis and placed
+layout1   004    sign-off, no bench    +36.1   0     +3.0    nk        0    nk        IR drop 7.11% / 3.52% failed
+ir0       004    sign-off, IR only     \-      \-    \-      \-        \-   \-        drop of ``layout1`` at the record queue
+ir1       004    sign-off, IR only     +26.6   nk    nk      nk        nk   nk        M5 macro grid at 1.35 um: VDD 5.74%
+eco0      005    sign-off of the ECO   +14.0   0     +3.0    nk        0    9,564     passed but the drop (7.11%); no bench
+eco1      005    stopped               \-      \-    \-      \-        \-   \-        out of memory with two gate-level builds
+lay2      005    sign-off, no bench    +37.7   0     +4.7    nk        nk   nk        M7 offset 8.0 and M5 macro grid: VDD 1.59%
+sfd       005    complete sign-off     +35.0   0     +1.58   0         0    9,496     SIGNOFF PASS, 28 passed, record written
+sfd_eco   005    complete sign-off     +16.7   0     +1.57   0         0    9,515     SIGNOFF PASS, 29 passed
+release   005    release sign-off      +35.0   0     +1.58   0         0    9,496     SIGNOFF PASS, 29 passed, record within 2%
+sfd-trm   006    complete sign-off     +35.0   0     +7.36   0         0    9,624     SIGNOFF PASS, 29 passed, hold trimmed
+eco-trm   006    complete sign-off     +14.9   0     +7.43   0         0    9,644     SIGNOFF PASS, 30 passed, ECO on the trim
+ms1       008    ``make signoff``      +35.0   0     +7.36   0         0    9,624     all 20 steps pass; record written
+ms1 eco   008    ``make signoff``      +14.9   0     +7.44   0         0    9,644     SIGNOFF PASS sfd_eco, 28 passed
+rel1      009    ``make signoff``      +35.0   0     +7.36   0         0    9,624     release 1.0, SIGNOFF PASS sfd, 29 passed
+rel1 eco  009    ``make signoff``      +14.9   0     +7.43   0         0    9,644     release 1.0, SIGNOFF PASS sfd_eco, 30 passed
+ci        009    ``.ci/run``           \-      \-    \-      \-        \-   \-        5 passed, 0 failed on commit 551579e
+retimed   007    ``rtl`` check only    \-      \-    \-      \-        \-   \-        2,208 open points: no ``[[retimed]]``
+========  =====  ====================  ======  ====  ======  ========  ===  ========  ==========================================
+
+The runs of the 1.20 GHz grade are listed below in the same way. WNS and
+hold come from sign-off or from ``make timing``, which equals it, and
+carry an "f" where only the flow's own summary was kept.
+
+========  ====  ==================  =======  =======  ======  ========  ===  ========  ======================================================
+Run       Rec.  Stage reached       WNS      TNS      Hold    Overflow  DRC  Area um2  Decision
+========  ====  ==================  =======  =======  ======  ========  ===  ========  ======================================================
+base@833  010   final timing        -75.00   -11,482  \-      \-        \-   9,624     498 ends fail at 833 ps, the plan's basis
+fast0     011   complete sign-off   +27.9    0        +8.58   0         0    9,978     1.0 RTL mapped for 833 ps passes; ``record`` unwritten
+fast-h1   012   flow to GDS         +17.2 f  0        +8.1 f  0         nk   9,530     memories a level early: skew 86.9 ps, dropped
+fast-h2   012   stopped after tree  +12.4 f  0        +2.1 f  \-        \-   10,064    repairs undid the SLVT of the query
+fast-h3   012   ``make timing``     +35.80   0        +8.69   0         nk   9,806     kept: chains by clock net, SLVT by query
+r1        013   global route        \-       \-       \-      1         \-   nk        transform and tracker at density 0.62
+r2        013   ``make timing``     +40.31   0        +7.62   0         nk   10,354    transform derivatives alone
+r3        013   global route        \-       \-       \-      2         \-   nk        all derivatives at density 0.62
+r3a       013   ``make timing``     +45.13   0        +8.35   0         nk   10,664    all derivatives at density 0.56: kept
+r3b       013   global route        \-       \-       \-      1         \-   nk        route adjustment 0.20 instead: overflow
+r4        013   ``make timing``     +42.93   0        +8.98   0         nk   9,954     detector and queue derivatives alone
+fast1     013   complete sign-off   +60.75   0        +7.41   0         0    10,459    SIGNOFF PASS, 28 passed; scan_en one exception
+fast2     014   complete sign-off   +49.53   0        +7.71   0         0    10,457    SIGNOFF PASS, 28 passed, record written
+sfd-r11   014   complete sign-off   +35.00   0        +7.36   0         0    9,624     rebuilt 1.0 base: SIGNOFF PASS, 29 passed
+========  ====  ==================  =======  =======  ======  ========  ===  ========  ======================================================
 
 Each run's record is ``runs/NNN-*.rst`` with the number in the second
 column. The excerpts of the complete runs are in ``runs/excerpts/``.

@@ -10,79 +10,89 @@ pattern in the Fourier domain with a learned notch mask, transforms the rest
 back, and clusters what stands above the threshold into defect records. The
 block is built flat in ASAP7 for 1.06 GHz at SS (0.63 V, 100 C), with about
 44,000 logic cells and 20 memories, and takes one top-level ECO that moves the
-north capture span.
+north capture span. A 1.20 GHz speed grade of the base, `sfd_fast`, has the
+same function, outline and pins, with its own RTL derivatives and layout.
 
 ![Layout of the routed base revision](doc/layout.png)
 
-The documents are in `doc/`: the specification (`specification.rst`), the
-interface and register map (`interface.rst`), the integration notes
-(`integration.rst`) and the review cases with their tests
-(`design_review.rst`). The reference model is in `model/`, the RTL in `rtl/`,
-the testbench in `tb/`, the constraints in `constraints/` and the layout
-scripts in `flow/` and `eco/`. Every tool that the flow calls, with its
-version and the step it runs, is listed in [tools/README.rst](tools/README.rst).
+The documents are in `doc/`: the specification (`specification.rst`, whose
+section 16 covers the 1.20 GHz grade), the interface and register map
+(`interface.rst`), the integration notes (`integration.rst`) and the review
+cases with their tests (`design_review.rst`). The reference model is in
+`model/`, the RTL in `rtl/` (the grade's derivatives in `rtl/fast/`), the
+testbench in `tb/`, the constraints in `constraints/` and the layout scripts
+in `flow/` and `eco/`. Every tool that the flow calls, with its version and
+the step it runs, is listed in [tools/README.rst](tools/README.rst).
 
 ## 1. Status
 
-**Release 1.0 is signed off at commit 551579e.** On that commit, in a fresh
-clone, `make signoff SIGNOFF_FLAGS=--release` (run `rel1`) passed all 20
-steps in 1 h 08 min with `SIGNOFF PASS sfd: 29 passed` and `SIGNOFF PASS
-sfd_eco: 30 passed`, each with its figures within 2% of the record, and
-`.ci/run` ended `5 passed, 0 failed` (record
-[runs/009-release-1.0.rst](runs/009-release-1.0.rst), excerpts
-[runs/excerpts/rel1-sfd.txt](runs/excerpts/rel1-sfd.txt) and
-[runs/excerpts/rel1-sfd_eco.txt](runs/excerpts/rel1-sfd_eco.txt)).
-What stays open is listed in section 2.
+**Release 1.0** of the two 1.06 GHz revisions is signed off at commit
+551579e: in a fresh clone, `make signoff SIGNOFF_FLAGS=--release` (run
+`rel1`) ended `SIGNOFF PASS sfd: 29 passed` and `SIGNOFF PASS sfd_eco: 30
+passed`, and `.ci/run` ended `5 passed, 0 failed` (record
+[runs/009-release-1.0.rst](runs/009-release-1.0.rst)).
 
-Both revisions are **signed off** by `make signoff`. Run `ms1`, in a fresh
-clone of commit 2894e37 with an empty `build/`, rebuilt both revisions,
-passed all 20 steps (the project's own checks with their bad cases, and
-`SIGNOFF PASS sfd: 27 passed` and `SIGNOFF PASS sfd_eco: 28 passed`) in 1 h
-08 min, and wrote [runs/signoff.csv](runs/signoff.csv) (record
-[runs/008-make-signoff.rst](runs/008-make-signoff.rst), excerpts
-[runs/excerpts/ms1-sfd.txt](runs/excerpts/ms1-sfd.txt) and
-[runs/excerpts/ms1-sfd_eco.txt](runs/excerpts/ms1-sfd_eco.txt)). Its layouts are
-byte for byte those of runs `sfd-trm` and `eco-trm` (commit 95b543c), whose
-hold repair on sign-off's parasitics is recorded in
-[runs/006-hold-correlation.rst](runs/006-hold-correlation.rst).
-[runs/runs.rst](runs/runs.rst) lists every run. `signoff/pending` is empty.
+**The 1.20 GHz grade is signed off.** `signoff run signoff/sfd_fast.toml
+--record` on the layout of run `fast2` ended `SIGNOFF PASS sfd_fast: 28 passed` (record
+[runs/014-fast-signoff.rst](runs/014-fast-signoff.rst), excerpt
+[runs/excerpts/fast2-sfd_fast.txt](runs/excerpts/fast2-sfd_fast.txt)). Its
+layout (`doc/layout_fast.png`) lies in the base's die with every signal pin
+and supply strap where the base has them. The base and ECO revisions of
+release 1.0 rebuild byte for byte (`make check-frozen`), and
+`signoff run signoff/sfd.toml` on the base rebuilt by this commit's flow
+(run `sfd-r11`) ended `SIGNOFF PASS sfd: 29 passed` with every recorded
+figure within 2% of release 1.0's (excerpt
+[runs/excerpts/sfd-r11.txt](runs/excerpts/sfd-r11.txt)).
 
-**RTL freeze** is declared at commit 21c6e5f. From here on an RTL change
-needs a reason from a report, a review or a failing test, recorded in `runs/`.
+Run 010 timed the release 1.0 layout at 0.833 ns: 498 ends failed, worst
+-75.0 ps in the twiddle products ([runs/010-fast-baseline.rst](runs/010-fast-baseline.rst)).
+Mapping for 833 ps alone closed it (run 011), SLVT chosen by query and scan
+chains ordered by clock net took the SLVT share from 13% to 4.6% and the
+hold buffers from 8,726 to 4,116 (run 012), and the RTL derivatives raised
+the failing units by 10 to 39 ps each, to +60.8 ps for the whole design
+in run `fast1` (run 013).
 
-The clock is limited by the column engine's twiddle products
-(`u_column.u_fft.u_twiddle.re_product_2`, about 20 cells deep) at +35.0 ps in
-the base. In the ECO revision the defect stream's `defect_ready` into the
-record queue's clock gates comes first, at +14.9 ps under the 470 ps budget.
-A faster speed grade or the next ECO starts from these paths.
+The limiting paths of each grade:
 
-The table gives the targets against run `ms1`, the sign-off figures and the
-project's own checks of the same `make signoff`. Run `rel1` rebuilt the same
-layouts byte for byte and gave the same figures, with the coverage shown.
+- 1.06 GHz base: the column engine's twiddle products
+  (`u_column.u_fft.u_twiddle.re_product_2`, about 20 cells deep), +35.0 ps.
+- 1.06 GHz ECO: `defect_ready` into the record queue's clock gates and
+  occupancy count, 9 and 10 cells deep under the 470 ps budget, +14.9 ps.
+- 1.20 GHz grade: the row and column cores' twiddle partial products
+  (`u_twiddle.common_part_2`, from the registered factors, 14 to 16 cells
+  deep), +49.53 ps, ahead of the row core's rotator partial products
+  (+56.3 ps). Hold is limited by the pixel inputs into
+  `u_pixel_in.stage_data`, +7.71 ps.
 
-| Item | Target | Measured | Run |
-|---|---|---|---|
-| Clock `clk_core` | 943 ps | 943 ps | ms1 |
-| Setup slack at SS, func / shift | >= 0 | +35.00 / +706.7 ps | ms1 |
-| Hold slack at FF, func / shift | >= 0 | +7.36 / +7.36 ps | ms1 |
-| Flow's final timing against sign-off | | equal on the 5+5 worst ends | ms1 final-timing, run 006 |
-| Clock skew, clk_core / clk_pix | <= 80 ps | 40.6 / 16.0 ps | ms1, own check-skew |
-| Synthesized cells | about 50,000 | 44,407 (`TRANSFORM_WIDTH` 16) | ms1 |
-| Placed cells with scan, tree and repair | | 55,148 | ms1 |
-| Starting utilization | 52% | 52.10% with scan | ms1, own check-floorplan |
-| Die, 2:1 | 34,100 to 35,400 um2 | 263.52 x 131.76 um, 34,721 um2 | ms1 (goals) |
-| Static IR drop, VDD / VSS | <= 3% | 1.14% / 1.59% | ms1 |
-| Power at SS, workload | | 161.3 mW (139.1 mW memories) | ms1 |
-| Router and DRC violations | 0 | 0 / 0 | ms1 |
-| LVS, equivalence, crossings, gate-level runs | pass | pass | ms1 |
-| Cycles per tile | <= 2048 | 2048 | ms1 |
-| Bench runs | all pass | 12 of 12 | ms1 |
-| Line / branch coverage | >= 90% | 100% / 100% (433 of 433 branches) | rel1 |
-| Mutants caught, all / control | 85% / 70% | 100% / 90% | ms1 |
-| SLVT share of logic cells | <= 25% | 6.87% | ms1, own check-vt |
-| ECO cells added or moved | <= 2% | 0.47% (262 added, 0 moved) | ms1 (ECO), own check-eco |
-| ECO setup / hold slack | >= 0 (setup >= +10 ps asked) | +14.93 / +7.43 ps | ms1 (ECO) |
-| Views against the layouts | 5 ps | within 1.0 ps, pins equal | ms1, own check-views |
+The table gives the targets against runs `ms1` and `rel1` of release 1.0
+for the 1.06 GHz base, and against the sign-off run `fast2` and the
+project's own checks on the same layout for the 1.20 GHz grade.
+
+| Item | Target | 1.06 GHz base | Run | 1.20 GHz grade | Run |
+|---|---|---|---|---|---|
+| Clock `clk_core` | 943 / 833 ps | 943 ps | ms1 | 833 ps | fast2 |
+| Setup slack at SS, func / shift | >= 0 | +35.00 / +706.7 ps | ms1 | +49.53 ps / +577.3 ps | fast2 |
+| Hold slack at FF, func / shift | >= 0 | +7.36 / +7.36 ps | ms1 | +7.71 ps / +7.71 ps | fast2 |
+| Tracker update loop alone | >= 0 | not reported | | +78.96 ps | fast2, make timing |
+| Flow's final timing against sign-off | | equal on the 5+5 worst ends | ms1, run 006 | equal on the worst setup and hold ends (+49.53 / +7.71 ps) | fast2 |
+| Clock skew, clk_core / clk_pix | <= 80 ps | 40.6 / 16.0 ps | ms1, own check-skew | 49.2 / 23.7 ps | fast2, own check-skew |
+| Synthesized cells | about 50,000 | 44,407 | ms1 | 49,990 | fast2 |
+| Placed cells with scan, tree and repair | | 55,148 | ms1 | 58,069 | fast2 |
+| Hold buffers | | 7,360 | ms1 | 3,986 | fast2 |
+| Starting utilization | 52% (base) | 52.10% with scan | ms1, own check-floorplan | 54.95% with scan, in the base's core | fast2, own check-floorplan |
+| Die, 2:1 | 34,100 to 35,400 / 34,721 um2 | 263.52 x 131.76 um | ms1 (goals) | the same, pins and straps equal to the base's | fast2 (goals), own check-floorplan |
+| Static IR drop, VDD / VSS | <= 3% | 1.14% / 1.59% | ms1 | 1.29% / 1.80% | fast2 |
+| Power at SS, workload | | 161.3 mW (139.1 mW memories) | ms1 | 185.9 mW (157.1 mW memories) | fast2 |
+| Router and DRC violations | 0 | 0 / 0 | ms1 | 0 / 0 | fast2 |
+| LVS, equivalence, crossings, gate-level runs | pass | pass | ms1 | pass | fast2 |
+| Cycles per tile | <= 2048 | 2048 | ms1 | 2048 | fast2 |
+| Bench runs | all pass | 12 of 12 | ms1 | 12 of 12 at 0.833 ns | fast2 |
+| Line / branch coverage | >= 90% | 100% / 100% (433 of 433) | rel1 | 100% / 100% | fast2 |
+| Mutants caught, all / control | 85% / 70% | 100% / 90% | ms1 | 100% / 90% | fast2 |
+| SLVT share of logic cells | <= 25% | 6.87% | ms1, own check-vt | 0.73% | fast2, own check-vt |
+| Views against the layouts | 5 ps | within 1.0 ps, pins equal | ms1, own check-views | within 1.0 ps, pins equal to the DEF and the base | fast2, own check-views |
+| ECO cells added or moved | <= 2% | 0.47% (262 added, 0 moved) | ms1 (ECO), own check-eco | no ECO of the grade | |
+| ECO setup / hold slack | >= 0 | +14.93 / +7.43 ps | ms1 (ECO) | | |
 
 ## 2. Open items and known weaknesses
 
@@ -103,11 +113,21 @@ layouts byte for byte and gave the same figures, with the coverage shown.
   copy of the queue alone, for any inputs after a reset with `scan_en` low,
   showed that the slot is then free or its record already in the output
   register, so the changed header never reaches `defect_data`. That proof was
-  run outside the repository and is not kept or rerun here.
+  run outside the repository and is not kept or rerun here. The 1.20 GHz
+  grade's draw has the same two survivors, 94 (`g2_req`,
+  `rtl/fast/sfd_peak_tracker.sv:623`) and 104 (`accept`,
+  `rtl/fast/sfd_record_queue.sv:121`), in logic that its derivatives did
+  not change. The grade's tracker unit bench
+  (`tests/unit/sfd_fast_peak_tracker_tb.sv`, which may look inside the
+  tracker) fails on mutant 94, but the sign-off counts only the top-level
+  bench.
 - **Equivalence.** The `rtl` check proves all but 357 of 51,093 compare
-  points. They are the upper bits of the product registers, which synthesis
-  builds in radix-4 digits that the check's reference does not share, and
-  they pass 64 random runs of 20,000 cycles (run 007). The project's own
+  points of the 1.06 GHz netlist. They are the upper bits of the product
+  registers, which synthesis builds in radix-4 digits that the check's
+  reference does not share, and they pass 64 random runs of 20,000 cycles
+  (run 007). In the 1.20 GHz grade, whose products are summed from nibble
+  partial products, 10 of 55,293 points rest on random runs (the mask
+  multiply's `masked_re_q` and `masked_im_q` bits). The project's own
   proof of the synthesized and placed netlists against the RTL passes from
   reset with every output and memory pin compared, but does not pair
   registers. All checks compare with `scan_en` at 0, and not the scan
@@ -116,8 +136,18 @@ layouts byte for byte and gave the same figures, with the coverage shown.
   output's register shares with the budgets' reference register inside the
   block. A top gets no such credit. On the capture outputs it reaches
   19.8 ps at SS in the ECO revision (`doc/integration.rst`, section 3.1).
-- **Hold margin.** Hold slack at FF is +7.36 ps in the base and +7.43 ps in
-  the ECO. A top that times the block flat may see a few picoseconds less.
+- **Hold margin.** Hold slack at FF is +7.36 ps in the base, +7.43 ps in
+  the ECO and +7.71 ps in the 1.20 GHz grade. A top that times the block
+  flat may see a few picoseconds less.
+- **The grade's flow-only exception.** Where the layout flow leaves
+  `scan_en` open for hold repair, `constraints/func_fast.sdc` times its
+  setup over one 10 ns shift period. Sign-off never sets that switch and
+  holds `scan_en` constant in both modes, so no sign-off path is relaxed,
+  but the transition of `scan_en` itself is timed by no sign-off mode, in
+  either grade.
+- **The grade's SLVT.** SLVT is chosen by query on the paths with less than
+  20 ps of setup slack, with a 20% ceiling in the flow; the repairs may
+  size such a cell back to LVT. The grade's layout ended at 0.73%.
 - **Router's figures.** The router's own extraction and the reports that it
   writes (`final_summary.txt`) read clock nets 5 to 8% lighter than sign-off,
   so they are not the flow's final timing; `make timing` is.
@@ -135,7 +165,7 @@ Only its `SIGNOFF PASS` signs a level off.
 
 | Command | Result |
 |---|---|
-| `make signoff` | both revisions from a clean build, their own checks, and both sign-off runs (about 80 minutes) |
+| `make signoff` | every level from a clean build (the 1.06 GHz base and ECO, checked byte for byte against release 1.0, and the 1.20 GHz grade), their own checks, and the three sign-off runs (about two hours) |
 | `make finish` | synthesis to GDS and `doc/layout.png` in `build/sfd/` (about 5 minutes on 8 threads) |
 | `make timing` | the final timing of each mode and corner, as sign-off times it |
 | `make eco check-eco` | the ECO revision in `build/eco/` and its own limits |
@@ -145,6 +175,10 @@ Only its `SIGNOFF PASS` signs a level off.
 | `make equiv` | the placed netlist against the RTL |
 | `signoff run signoff/sfd.toml` | the whole sign-off of the base revision |
 | `signoff run signoff/sfd_eco.toml` | the whole sign-off of the ECO revision |
+| `make fast-TARGET` | `TARGET` for the 1.20 GHz grade, in `build/sfd_fast/` (`fast-finish`, `fast-timing`, `fast-views`, `fast-check-views`, `fast-check-floorplan`, `fast-checks`...) |
+| `signoff run signoff/sfd_fast.toml` | the whole sign-off of the 1.20 GHz grade |
+| `make check-frozen` | the rebuilt 1.06 GHz layouts against release 1.0's hashes |
+| `make timing-at-fast` | the base layout timed at 0.833 ns, with its failing ends by unit |
 | `scripts/excerpt.sh LOG RUN_DIR TEXT` | a short excerpt of a sign-off run, with its worst paths, for `runs/excerpts/` |
 
 Each stage writes a content stamp of its inputs and is redone only when one
@@ -152,13 +186,17 @@ of them changes. `build/` may be a link to a folder elsewhere.
 
 `make signoff` prints one line a step with its verdict and ends with a
 summary line. It exits non-zero if any step fails or cannot run, and passes
-`SIGNOFF_FLAGS` (such as `--record` or `--release`) to both sign-off runs.
-The design is signed off when one such run, from a clean checkout, passes.
+`SIGNOFF_FLAGS` (such as `--record` or `--release`) to every sign-off run;
+`FAST_SIGNOFF_FLAGS`, where set, replaces them for the 1.20 GHz grade, and
+the summary line names each level's flags. The design is signed off when
+one such run, from a clean checkout, passes.
 
 ## 4. Testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It runs the sign-off command's lock, design, bench, coverage and
-mutants checks, the flow through placement with the floorplan check and its
-failing case, the equivalence of the placed netlist, and the early sign-off
-of the placed DEF, and ends with a line `N passed, M failed`.
+needs. For the 1.06 GHz base and then the 1.20 GHz grade it runs the
+sign-off command's lock, design, bench, coverage and mutants checks, the
+flow through placement with the floorplan check and its failing case, the
+equivalence of the placed netlist, and the early sign-off of the placed
+DEF, and ends with a line `N passed, M failed`. The grade's flow first
+builds the base to its abstract, whose outline and pins it takes.
