@@ -79,3 +79,15 @@ release 1.0, was signed off again (run ``sfd-r11``):
 
 Its ``record`` check compared the figures with release 1.0's rows of
 ``runs/signoff.csv`` and found them within 2%.
+
+The ECO revision's layout, byte for byte that of release 1.0 as well, was
+signed off again on the same commit (run ``eco-r11``):
+
+.. code-block:: text
+
+   SIGNOFF PASS sfd_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   figures: setup_slack_ns=0.014932 hold_slack_ns=0.007435 power_mw=161.77
+
+Its ``frozen`` check held it to the rebuilt base, and its ``record`` check
+found its figures within 2% of release 1.0's. The excerpts are
+``runs/excerpts/sfd-r11.txt`` and ``runs/excerpts/eco-r11.txt``.

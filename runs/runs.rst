@@ -62,6 +62,9 @@ r4        013   ``make timing``     +42.93   0        +8.98   0         nk   9,9
 fast1     013   complete sign-off   +60.75   0        +7.41   0         0    10,459    SIGNOFF PASS, 28 passed; scan_en one exception
 fast2     014   complete sign-off   +49.53   0        +7.71   0         0    10,457    SIGNOFF PASS, 28 passed, record written
 sfd-r11   014   complete sign-off   +35.00   0        +7.36   0         0    9,624     rebuilt 1.0 base: SIGNOFF PASS, 29 passed
+eco-r11   014   complete sign-off   +14.93   0        +7.44   0         0    9,644     rebuilt 1.0 ECO: SIGNOFF PASS, 30 passed
+rel11     015   ``make signoff``    +49.53   0        +7.71   0         0    10,457    release 1.1: 38 steps pass, three levels SIGNOFF PASS
+ci11      015   ``.ci/run``         \-       \-       \-      \-        \-   \-        10 passed, 0 failed on commit 9cb29b8
 ========  ====  ==================  =======  =======  ======  ========  ===  ========  ======================================================
 
 Each run's record is ``runs/NNN-*.rst`` with the number in the second

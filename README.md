@@ -26,6 +26,16 @@ the step it runs, is listed in [tools/README.rst](tools/README.rst).
 
 ## 1. Status
 
+**Release 1.1 is signed off at commit 9cb29b8.** It holds the two 1.06 GHz
+revisions of release 1.0, rebuilt byte for byte, and the 1.20 GHz grade.
+On that commit, in a fresh clone, `make signoff SIGNOFF_FLAGS=--release`
+(run `rel11`) passed all 38 steps in 1 h 43 min with `SIGNOFF PASS sfd: 29
+passed`, `SIGNOFF PASS sfd_eco: 30 passed` and `SIGNOFF PASS sfd_fast: 29
+passed`, every level with `--release`, and `.ci/run` with a bare
+environment and an empty home folder ended `10 passed, 0 failed` (record
+[runs/015-release-1.1.rst](runs/015-release-1.1.rst), excerpts
+`runs/excerpts/rel11-*.txt`). `signoff/pending` is empty.
+
 **Release 1.0** of the two 1.06 GHz revisions is signed off at commit
 551579e: in a fresh clone, `make signoff SIGNOFF_FLAGS=--release` (run
 `rel1`) ended `SIGNOFF PASS sfd: 29 passed` and `SIGNOFF PASS sfd_eco: 30
@@ -40,9 +50,11 @@ layout (`doc/layout_fast.png`) lies in the base's die with every signal pin
 and supply strap where the base has them. The base and ECO revisions of
 release 1.0 rebuild byte for byte (`make check-frozen`), and
 `signoff run signoff/sfd.toml` on the base rebuilt by this commit's flow
-(run `sfd-r11`) ended `SIGNOFF PASS sfd: 29 passed` with every recorded
-figure within 2% of release 1.0's (excerpt
-[runs/excerpts/sfd-r11.txt](runs/excerpts/sfd-r11.txt)).
+(run `sfd-r11`) ended `SIGNOFF PASS sfd: 29 passed`, and on the ECO
+revision (run `eco-r11`) `SIGNOFF PASS sfd_eco: 30 passed`, each with every
+recorded figure within 2% of release 1.0's (excerpts
+[runs/excerpts/sfd-r11.txt](runs/excerpts/sfd-r11.txt) and
+[runs/excerpts/eco-r11.txt](runs/excerpts/eco-r11.txt)).
 
 Run 010 timed the release 1.0 layout at 0.833 ns: 498 ends failed, worst
 -75.0 ps in the twiddle products ([runs/010-fast-baseline.rst](runs/010-fast-baseline.rst)).
@@ -74,7 +86,7 @@ project's own checks on the same layout for the 1.20 GHz grade.
 | Setup slack at SS, func / shift | >= 0 | +35.00 / +706.7 ps | ms1 | +49.53 ps / +577.3 ps | fast2 |
 | Hold slack at FF, func / shift | >= 0 | +7.36 / +7.36 ps | ms1 | +7.71 ps / +7.71 ps | fast2 |
 | Tracker update loop alone | >= 0 | not reported | | +78.96 ps | fast2, make timing |
-| Flow's final timing against sign-off | | equal on the 5+5 worst ends | ms1, run 006 | equal on the worst setup and hold ends (+49.53 / +7.71 ps) | fast2 |
+| Flow's final timing against sign-off | | equal on the 5+5 worst ends | ms1, run 006 | equal on the 5+5 worst ends | fast2, make fast-timing |
 | Clock skew, clk_core / clk_pix | <= 80 ps | 40.6 / 16.0 ps | ms1, own check-skew | 49.2 / 23.7 ps | fast2, own check-skew |
 | Synthesized cells | about 50,000 | 44,407 | ms1 | 49,990 | fast2 |
 | Placed cells with scan, tree and repair | | 55,148 | ms1 | 58,069 | fast2 |
@@ -148,6 +160,10 @@ project's own checks on the same layout for the 1.20 GHz grade.
 - **The grade's SLVT.** SLVT is chosen by query on the paths with less than
   20 ps of setup slack, with a 20% ceiling in the flow; the repairs may
   size such a cell back to LVT. The grade's layout ended at 0.73%.
+- **Repeated RTL.** Each file in `rtl/fast/` repeats most lines of the 1.0
+  file that it replaces, since the 1.0 files are frozen, and the grade's
+  tracker unit bench repeats most of the 1.0 one. A change to a shared
+  line must be made in both.
 - **Router's figures.** The router's own extraction and the reports that it
   writes (`final_summary.txt`) read clock nets 5 to 8% lighter than sign-off,
   so they are not the flow's final timing; `make timing` is.
