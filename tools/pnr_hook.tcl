@@ -17,6 +17,7 @@ switch $::env(SFD_STAGE) {
   route       { check_run -allow {ANT-9700 DRT-9890} {placement clocked routed} }
   repair      { check_run -allow {ANT-9700 DRT-9890} {placement clocked routed route_violations setup hold} }
   trim        { check_run -allow {ANT-9700 DRT-9890} {placement clocked routed route_violations setup hold} }
+  trim_shift  { check_run -allow {ANT-9700 DRT-9890} {placement clocked routed route_violations setup hold} }
   finish      { check_run -allow {ANT-9700 DRT-9890} {placement clocked routed route_violations} }
   default     { check_run }
 }

@@ -31,6 +31,12 @@ synthesize = start=$$(date +%s); \
 # twins (STA-1122), and reports without a corner take SS (STA-1556).
 LAYOUT_ALLOW := STA-1140,STA-1122,STA-1556
 
+# Under one test clock in shift, clk_pix is a clock generated from
+# clk_core on a port that clk_core does not reach, which laypnr reports
+# as STA-1062. Its waveform is clk_core's, with no source latency, as in
+# sign-off's timer.
+SHIFT_LAYOUT_ALLOW := $(LAYOUT_ALLOW),STA-1062
+
 # $(call layout,STAGE,SCRIPT), with its log and seconds in the build folder
 layout = start=$$(date +%s); \
          SFD_BUILD=$(BUILD) SFD_TOP=$(TOP) SFD_THREADS=$(THREADS) SFD_STAGE=$(1) SFD_HOOK=tools/pnr_hook.tcl \
