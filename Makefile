@@ -17,6 +17,8 @@ SYNTH_BARRED   := *_ASAP7_75t_SL
 OUTLINE_LEF    := build/views/base/sfd_top.lef
 SIGNOFF_CONFIG := signoff/sfd_fast.toml
 PICTURE        := doc/layout_fast.png
+SPARE_PICTURE  := doc/spares_fast.png
+PLACE_FILES    := flow/spares.tcl
 else ifeq ($(GRADE),base)
 DESIGN         := design.json
 BUILD          := build/sfd
@@ -27,6 +29,8 @@ SYNTH_BARRED   :=
 OUTLINE_LEF    :=
 SIGNOFF_CONFIG := signoff/sfd.toml
 PICTURE        := doc/layout.png
+SPARE_PICTURE  :=
+PLACE_FILES    :=
 else
 $(error GRADE is base or fast, not $(GRADE))
 endif
@@ -64,7 +68,7 @@ place:     $(BUILD)/placed.odb
 cts:       $(BUILD)/cts.odb
 route:     $(BUILD)/routed.odb
 repair:    $(BUILD)/repaired.odb
-finish:    $(BUILD)/final.gds $(PICTURE)
+finish:    $(BUILD)/final.gds $(PICTURE) $(SPARE_PICTURE)
 
 # ------------------------------------------------------------------
 # Synthesis
@@ -111,7 +115,7 @@ $(BUILD)/scan.odb: $(BUILD)/scan.stamp
 # ------------------------------------------------------------------
 
 $(BUILD)/place.stamp: $(BUILD)/scan.odb FORCE
-	@$(STAMP) $@ $(BUILD)/scan.odb flow/place.tcl $(SDC_FILES) $(FLOW_FILES) -- $(LAYOUT_VERSION)
+	@$(STAMP) $@ $(BUILD)/scan.odb flow/place.tcl $(PLACE_FILES) $(SDC_FILES) $(FLOW_FILES) -- $(LAYOUT_VERSION)
 
 $(BUILD)/placed.odb: $(BUILD)/place.stamp
 	$(call layout,place,flow/place.tcl)
@@ -164,11 +168,38 @@ $(BUILD)/trimmed.odb: $(BUILD)/trim.stamp
 	         SFD_TRIM_STAGE=trim SFD_TRIM_TARGET=$(BUILD)/trimmed; $(call layout,trim,flow/trim.tcl) )
 
 # ------------------------------------------------------------------
+# Hold repair in shift, where the domains share one test clock
+# ------------------------------------------------------------------
+
+# The 1.20 GHz grade times scan_en and the paths between the domains in
+# shift, and its trimmed layout is repaired once more on the shift
+# constraints. The base finishes from its functional trim alone.
+ifeq ($(GRADE),fast)
+FINISH_INPUT := $(BUILD)/trimmed_shift.odb
+
+$(BUILD)/trimmed_spef.stamp: $(BUILD)/trimmed.odb FORCE
+	@$(STAMP) $@ $(BUILD)/trimmed.def flow/extract.tcl flow/settings.tcl -- $(OPEN_VERSION)
+
+$(BUILD)/trimmed.spef: $(BUILD)/trimmed_spef.stamp
+	$(call open_script,extract_trimmed,flow/extract.tcl,SFD_EXTRACT_DEF=$(BUILD)/trimmed.def SFD_EXTRACT_SPEF=$@)
+
+$(BUILD)/trim_shift.stamp: $(BUILD)/trimmed.spef FORCE
+	@$(STAMP) $@ $(BUILD)/trimmed.odb $(BUILD)/trimmed.spef flow/trim.tcl flow/report.tcl $(SDC_FILES) $(FLOW_FILES) -- $(LAYOUT_VERSION)
+
+$(BUILD)/trimmed_shift.odb: LAYOUT_ALLOW := $(SHIFT_LAYOUT_ALLOW)
+$(BUILD)/trimmed_shift.odb: $(BUILD)/trim_shift.stamp
+	( export SFD_TRIM_SOURCE=$(BUILD)/trimmed.odb SFD_TRIM_SDC=$(SHIFT_SDC) SFD_TRIM_SPEF=$(BUILD)/trimmed.spef \
+	         SFD_TRIM_STAGE=trim_shift SFD_TRIM_TARGET=$(BUILD)/trimmed_shift; $(call layout,trim_shift,flow/trim.tcl) )
+else
+FINISH_INPUT := $(BUILD)/trimmed.odb
+endif
+
+# ------------------------------------------------------------------
 # Fill, final views, GDS and picture
 # ------------------------------------------------------------------
 
-$(BUILD)/finish.stamp: $(BUILD)/trimmed.odb FORCE
-	@$(STAMP) $@ $(BUILD)/trimmed.odb flow/finish.tcl flow/report.tcl $(SDC_FILES) $(FLOW_FILES) -- $(LAYOUT_VERSION)
+$(BUILD)/finish.stamp: $(FINISH_INPUT) FORCE
+	@$(STAMP) $@ $(FINISH_INPUT) flow/finish.tcl flow/report.tcl $(SDC_FILES) $(FLOW_FILES) -- $(LAYOUT_VERSION)
 
 $(BUILD)/final.odb: $(BUILD)/finish.stamp
 	$(call layout,finish,flow/finish.tcl)
@@ -178,6 +209,16 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds_merge.py
 
 $(PICTURE): $(BUILD)/final.odb flow/picture.tcl
 	$(call picture,flow/picture.tcl,$@)
+
+# The grade's spare clusters over its placed cells and memories
+CELL_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(foreach memory,fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x46,\
+               $(FLOW_HOME)/platforms/asap7/lef/$(memory).lef)
+
+ifneq ($(SPARE_PICTURE),)
+$(SPARE_PICTURE): $(BUILD)/final.odb scripts/spare_picture.py
+	python3 scripts/spare_picture.py $(BUILD)/final.def $@ $(CELL_LEFS)
+endif
 
 # ------------------------------------------------------------------
 # Final timing, one mode and corner a session

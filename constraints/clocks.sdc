@@ -7,7 +7,16 @@
 # ------------------------------------------------------------------
 
 create_clock -name clk_core -period $core_period [get_ports clk_core]
-create_clock -name clk_pix  -period $pix_period  [get_ports clk_pix]
+
+# In a mode where the tester drives one clock onto both clock ports, the
+# grade's file sets one_test_clock, and clk_pix is that clock as seen at
+# its own port: a clock of clk_core's family, in phase with it.
+# Otherwise the two clocks are independent.
+if {[info exists one_test_clock] && $one_test_clock} {
+  create_generated_clock -name clk_pix -source [get_ports clk_core] -divide_by 1 [get_ports clk_pix]
+} else {
+  create_clock -name clk_pix -period $pix_period [get_ports clk_pix]
+}
 
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -setup 35 [get_clocks clk_pix]

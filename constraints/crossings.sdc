@@ -6,15 +6,19 @@
 # clk_pix and clk_core
 # ------------------------------------------------------------------
 
-# The pixel FIFO's Gray pointers, words and reset copies cross between the
-# asynchronous clocks. Each path is bounded to one core period, so that no
-# pointer bit can arrive a whole sample later than the others.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clocks clk_core]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_pix]
+# Under one test clock (clocks.sdc) the two domains are in phase, and the
+# paths between them are timed as any other, setup and hold.
+if {!([info exists one_test_clock] && $one_test_clock)} {
+  # The pixel FIFO's Gray pointers, words and reset copies cross between the
+  # asynchronous clocks. Each path is bounded to one core period, so that no
+  # pointer bit can arrive a whole sample later than the others.
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clocks clk_core]
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_pix]
 
-# Hold has no meaning between asynchronous clocks
-set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_pix]
+  # Hold has no meaning between asynchronous clocks
+  set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_core]
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_pix]
+}
 
 # ------------------------------------------------------------------
 # Reset inputs

@@ -33,16 +33,24 @@ set_output_delay {*}$pix_scan_clock -min 0            [get_ports {scan_out[15]}]
 # Scan enable, both domains
 # ------------------------------------------------------------------
 
+# Under one test clock (clocks.sdc) clk_pix is clk_core at its own port,
+# so scan_en takes that one clock, counted from the clk_core registers'
+# mean arrival. A second reference on clk_pix would time the same
+# change from a point some 45 ps earlier at FF, which is not where the
+# tester's edge lands.
 set_input_delay {*}$core_scan_clock -max $scan_budget [get_ports scan_en] -add_delay
 set_input_delay {*}$core_scan_clock -min 0            [get_ports scan_en] -add_delay
-set_input_delay {*}$pix_scan_clock  -max $scan_budget [get_ports scan_en] -add_delay
-set_input_delay {*}$pix_scan_clock  -min 0            [get_ports scan_en] -add_delay
+if {!([info exists one_test_clock] && $one_test_clock)} {
+  set_input_delay {*}$pix_scan_clock  -max $scan_budget [get_ports scan_en] -add_delay
+  set_input_delay {*}$pix_scan_clock  -min 0            [get_ports scan_en] -add_delay
+}
 
-# Where the layout flow leaves scan_en open, it is timed to each
-# domain's flops on that domain's clock. Its arrival on the other clock
-# would fall under the crossing bound, so those paths are cut. The modes
-# hold scan_en constant, and there these paths do not exist.
-if {[info exists scan_free] && $scan_free} {
+# Where the layout flow leaves scan_en open in functional mode, it is
+# timed to each domain's flops on that domain's clock. Its arrival on the
+# other clock would fall under the crossing bound, so those paths are
+# cut. The sign-off modes either hold scan_en constant or time it under
+# one test clock with one reference, and there these paths do not exist.
+if {[info exists scan_free] && $scan_free && !([info exists one_test_clock] && $one_test_clock)} {
   set_false_path -from [get_clocks clk_pix] -through [get_ports scan_en] -to [get_clocks clk_core]
   set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_pix]
 }

@@ -7,8 +7,12 @@ set core_period 10000
 set pix_period  10000
 source constraints/clocks.sdc
 
-# Scan enable is high while the chains shift
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is high while the chains shift. A grade whose file sets
+# scan_enable_timed leaves it free instead, and its input delay below
+# times each change of it at the scan flops and the clock gates.
+if {!([info exists scan_enable_timed] && $scan_enable_timed)} {
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # The resets are held inactive while the chains shift
 set_case_analysis 1 [get_ports {rst_core_n rst_pix_n}]

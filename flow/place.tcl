@@ -35,6 +35,14 @@ set stage_start [clock seconds]
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+if {$spare_cells} {
+  source flow/spares.tcl
+}
+
+# ------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------
 

@@ -195,6 +195,10 @@ set vt_by_query 0
 # Options of every setup repair
 set repair_setup_options {}
 
+# Spare cell clusters, placed after the first global placement where a
+# grade asks for them
+set spare_cells 0
+
 # ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------

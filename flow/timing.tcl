@@ -81,6 +81,11 @@ if {$side eq "max"} {
       [expr {[llength $paths] ? [format "%8.2f ps" [get_property [lindex $paths 0] slack]] : "none"}]]
   }
 }
+
+# Worst path from the scan enable, which only the grade's shift mode times
+set paths [find_timing_paths -path_delay $side -group_path_count 1 -from [get_ports scan_en]]
+puts $out [format "from scan_en  %s" [expr {[llength $paths] ? [format "%s %8.2f ps  -> %s" $side \
+  [get_property [lindex $paths 0] slack] [get_full_name [get_property [lindex $paths 0] endpoint]]] : "none"}]]
 close $out
 report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded -digits 2 >> $report
 
