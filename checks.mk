@@ -142,3 +142,38 @@ check-frozen-fails:
 	@{ cat build/sfd/final.def; echo "# planted change"; } > $(FROZEN_BAD)/build/sfd/final.def
 	@$(call expect_failure,frozen,scripts/check_frozen.sh $(FROZEN_LIST) $(FROZEN_BAD) > $(FROZEN_BAD)/check.log,$(FROZEN_BAD)/check.log,^MISS  build/sfd/final.def differs)
 	@grep -E "^(pass|MISS)" $(FROZEN_BAD)/check.log
+
+# ------------------------------------------------------------------
+# Spare cell clusters of the 1.20 GHz grade
+# ------------------------------------------------------------------
+
+ifeq ($(GRADE),fast)
+
+.PHONY: check-spares-placed check-spares check-spares-fails
+
+SPARES_BAD := $(CHECKS)/spares_bad
+
+# The layouts are named as DEF files, which no rule makes, so that a
+# check never starts the flow.
+check-spares-placed check-spares check-spares-fails: export SFD_SPARE_CHAINS := $(SCAN_CHAINS)
+check-spares check-spares-fails: export SFD_SPARE_START := $(BUILD)/placed.def
+
+# The placed layout alone, as CI judges it, and the final one against it
+check-spares-placed: $(BUILD)/placed.def
+	@$(call check_layout,check_spares_placed,scripts/check_spares.tcl,$(BUILD)/placed.def,$(CHECKS)/spares)
+
+check-spares: $(BUILD)/final.def $(BUILD)/placed.def
+	@$(call check_layout,check_spares,scripts/check_spares.tcl,$(BUILD)/final.def,$(CHECKS)/spares)
+
+# The full cluster whose loss leaves the most row points out of reach is
+# removed, and one cell of another cluster is moved by 3 um
+check-spares-fails: $(BUILD)/placed.def
+	@$(call check_layout,bad_spares,tests/cases/bad_spares.tcl,$(BUILD)/placed.def,$(SPARES_BAD))
+	@$(call expect_failure,spare,$(call check_layout,check_bad_spares,scripts/check_spares.tcl,$(SPARES_BAD)/bad_spares.def,$(SPARES_BAD)),$(SPARES_BAD)/check_bad_spares.log,^MISS  distance)
+	@removed=$$(sed -n 's/^bad_spares: removed \(spare_f[0-9]*\),.*/\1/p' $(SPARES_BAD)/bad_spares.log); \
+	moved=$$(sed -n 's/^bad_spares: moved \(spare_[fp][0-9]*_[0-9]*\) .*/\1/p' $(SPARES_BAD)/bad_spares.log); \
+	[ -n "$$removed" ] && [ -n "$$moved" ] && \
+	  grep -Eq "^MISS  spare cells as in .* removed [0-9]+ \($${removed}_.*moved 1 \($${moved}\)" $(SPARES_BAD)/check_bad_spares.log || \
+	  { echo "the spare check missed the removed cluster or the moved cell"; exit 1; }
+
+endif

@@ -73,6 +73,8 @@ step early make early
 step fast-function background_step $fast_function build/signoff/ci-fast-function.out
 step fast-flow make fast-ci-flow
 step fast-floorplan-check-fails make fast-check-floorplan-fails
+step fast-spare-check make fast-check-spares-placed
+step fast-spare-check-fails make fast-check-spares-fails
 step fast-equivalence make fast-equiv
 step fast-early make fast-early
 

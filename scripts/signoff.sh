@@ -97,6 +97,9 @@ step fast-vt            make fast-check-vt LAYOUT=$fast
 step fast-vt-bad        make fast-check-vt-fails LAYOUT=$fast
 step fast-views-check   make fast-check-views
 step fast-views-check-bad make fast-check-views-fails
+step fast-spares-placed make fast-check-spares-placed
+step fast-spares        make fast-check-spares
+step fast-spares-bad    make fast-check-spares-fails
 
 # ------------------------------------------------------------------
 # Sign-off of each level, one at a time
