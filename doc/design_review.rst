@@ -172,7 +172,7 @@ its work began, F4 to F16 from the review of the changed specification.
        with it, while the die-area goal alone would still pass.
      - high
      - The grade's floorplan takes the die and every pin from the base's
-       abstract (specification 16.6).
+       abstract (specification 16.8).
      - ``make fast-check-floorplan`` compares the die, each signal pin and
        the supply straps with the abstract; its bad case moves
        ``defect_valid`` one pin pitch and fails.
@@ -208,7 +208,7 @@ its work began, F4 to F16 from the review of the changed specification.
        could move with the macro rows.
      - high
      - The floorplan check compares the supply straps with the abstract's
-       supply pins as well (16.6).
+       supply pins as well (16.8).
      - ``make fast-check-floorplan``: 24 of 24 straps of each rail equal.
    * - F6
      - IR drop: the grade's memories draw 54.3 mW against the base's
@@ -216,7 +216,7 @@ its work began, F4 to F16 from the review of the changed specification.
        exceed 3% with the grade.
      - high
      - Where the top holds the grade, its share is what the grade's own
-       drop leaves (16.6); the integration notes give that drop.
+       drop leaves (16.8); the integration notes give that drop.
      - ``doc/integration.rst`` section 8; sign-off's ``ir`` check at 3%.
    * - F7
      - The plan did not say which top the grade serves: with the ECO's
@@ -247,7 +247,7 @@ its work began, F4 to F16 from the review of the changed specification.
        could need a core wider than the die.
      - medium
      - The bands share the base's core in proportion to their area, and
-       the starting utilization is reported, not held to 52% (16.6).
+       the starting utilization is reported, not held to 52% (16.8).
      - ``make fast-check-floorplan`` prints it; run 013.
    * - F11
      - Mask rewrite timing: the plan's "one cycle later" did not match a
@@ -299,3 +299,60 @@ its work began, F4 to F16 from the review of the changed specification.
      - None: sign-off times every output port against its budget, and the
        grade's outputs pass.
      - Sign-off's ``slack`` check, port paths of run ``sfd_fast``.
+
+3. Spare cells and the scan enable in shift
+===========================================
+
+The plan of release 1.2 (specification, sections 16.6 and 16.7) was
+reviewed before its work began. Its five cases were taken into the plan,
+and the following table gives each with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``scan_en`` free in shift and referenced to both asynchronous
+       clocks falls under the 833 ps crossing bound with its 3.0 ns input
+       delay, and misses it by more than 2.1 ns.
+     - high
+     - One clock family in shift: ``clk_pix`` generated from ``clk_core``,
+       ``scan_en`` with the one reference of ``clk_core`` (16.6).
+     - Sign-off's ``slack``, ``constrained`` and ``exceptions`` checks in
+       ``shift``, run 016; the paths between the domains get the flow's
+       shift hold repair.
+   * - S2
+     - A tied-off spare flop is a register clocked in no mode, and using
+       it later adds a sink to the held clock tree.
+     - high
+     - Spare flops are clocked from their band's ungated clock before the
+       tree, and scanned (16.7).
+     - Sign-off's ``constrained`` and ``clocks`` checks, the scan shift
+       simulation through every chain, and the spare check's flop items.
+   * - S3
+     - A port register at the core-edge end of a 42 um strip-buffer
+       channel lies at least 42 um from any cluster, about 48 ps of wire
+       and load against +49.5 ps of slack.
+     - medium
+     - The 20 um rule over every row, with partial clusters in the pin
+       channels (16.7).
+     - The spare check's distance items on the placed and the final DEF,
+       and its bad case (a cluster removed).
+   * - S4
+     - Incremental global placement moves spares that drive nothing.
+     - medium
+     - Spares are placed FIRM before the incremental placement (16.7).
+     - The spare check on the final DEF against the placed DEF, and its
+       bad case (a cell moved).
+   * - S5
+     - An LVT-only mix needs three spare buffers for one 30 ps hold fix
+       at FF.
+     - medium
+     - RVT buffers and HB delay cells in every full cluster, in the hold
+       repair's ratio (16.7).
+     - The spare check's count by master.

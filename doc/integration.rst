@@ -214,55 +214,64 @@ north capture span. ``make fast-views`` writes its views into
 ``build/views/fast/``, and ``make fast-check-views`` checks them as section
 7 describes, with its pins against the base's abstract.
 
+From release 1.2 the grade holds 1,524 spare cells in 77 clusters
+(specification, section 16.7). Nothing changes at the pins. The netlist
+view lists the spares as ordinary cells, with their inputs on tie cells
+and their outputs open, and the 77 spare flops in the scan chains. The
+top must keep them, as it keeps every other cell of the block. In shift
+the grade expects one tester clock on both clock ports, and ``scan_en``
+is timed against it with the 3.0 ns budget (section 16.6). The figures
+below are those of the release 1.2 layout (run ``fast4``).
+
 8.1 Clock insertion
 -------------------
 
 The mean clock arrival at the grade's registers, to which the top must
 balance its tree, is listed below for each corner (sign-off run
-``fast2``, figures ``clock_arrival_*``).
+``fast4r``, figures ``clock_arrival_*``).
 
 ========  ===========  ========  ========  ========
 Clock     Mode         SS        FF        TT
 ========  ===========  ========  ========  ========
-clk_core  func, shift  221.3 ps  139.4 ps  168.4 ps
-clk_pix   func, shift  170.8 ps  95.9 ps   122.7 ps
+clk_core  func, shift  213.6 ps  133.9 ps  161.9 ps
+clk_pix   func, shift  167.3 ps  96.2 ps   121.6 ps
 ========  ===========  ========  ========  ========
 
 8.2 Port timing
 ---------------
 
 The worst slack of each port group in the flat timing of ``make
-fast-check-views`` on the layout of run ``fast2`` is listed below in ps. The
+fast-check-views`` on the layout of run ``fast4`` is listed below in ps. The
 grade's Liberty views agree with it within 1 ps at every corner.
 
 =============  =========  ========
 Port group     Setup, SS  Hold, FF
 =============  =========  ========
-Pixel stream   +415.4     +7.6
-Defect stream  +114.3     +15.8
-Capture in     +212.3     +14.9
-Capture out    +213.3     +28.9
+Pixel stream   +403.3     +10.1
+Defect stream  +112.0     +18.9
+Capture in     +225.3     +6.2
+Capture out    +211.4     +29.8
 =============  =========  ========
 
 The table leaves out the common clock path that an output's register
 shares with the budgets' reference register inside the block, which a top
 does not get. Sign-off's timing takes it, and reads the capture outputs
-10.4 ps better at SS (+223.7 ps).
+8.4 ps better at SS (+219.8 ps).
 
 8.3 Power and drop
 ------------------
 
 For the drop analysis the memories take 3.40 mW for each 256x64 and
 2.26 mW for each other macro, the base's figures scaled with the clock.
-Sign-off run ``fast2`` gave the figures below at SS with the workload's
+Sign-off run ``fast4r`` gave the figures below at SS with the workload's
 activity.
 
 =========================  =============
 Figure                     Value
 =========================  =============
-Power, whole block         185.9 mW
+Power, whole block         186.1 mW
 Power of the memories      157.1 mW
-Leakage                    3.38 mW
+Leakage                    3.40 mW
 Static IR drop, VDD / VSS  1.29% / 1.80%
 =========================  =============
 

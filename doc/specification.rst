@@ -848,26 +848,167 @@ repair picks SLVT on its own. Flops and clock gates keep their threshold.
 At the ceiling the rounds stop, and the setup repair and sign-off's
 setup check judge what is left; sign-off's limit stays 25%.
 
-Where the layout flow leaves ``scan_en`` open, its paths to the SE and
-test-enable pins are timed only for their hold repair. Both sign-off modes
-hold ``scan_en`` constant, so the paths have no setup check in sign-off.
+Where the layout flow leaves ``scan_en`` open in functional mode, its
+paths to the SE and test-enable pins are timed only for their hold repair.
 ``func_fast.sdc`` moves their setup check, under the flow's ``scan_free``
 switch alone, to the edge that ends one 10 ns shift period of each clock
 (the twelfth of ``clk_core``, the eighth of ``clk_pix``), and keeps the hold
 check at the launch edge. The exception cannot hide a sign-off path,
 because sign-off never sets ``scan_free``, and it asks the flow for no
-more than the shift rate of section 2.2 asks of these paths.
+more than the shift rate of section 2.2 asks of these paths. Its sign-off
+counterpart is the grade's shift mode below.
+
+16.6 Scan enable in shift
+-------------------------
+
+In shift the tester drives one 10 ns clock onto both clock ports. The
+grade's shift mode therefore treats the two domains as one clock family:
+``clk_pix`` is a clock generated from ``clk_core`` with a ratio of one, on
+its own port, and the crossing bounds of functional mode are not set.
+``scan_en`` is an input of that family with the shift budget of 3.0 ns,
+counted from the mean arrival of the ``clk_core`` registers, and is no
+longer held at 1. Its transitions are timed for setup at SS and hold at FF
+at every scan flop's SE pin and every clock gate's test enable, and the
+slow capture cycle between two shift cycles is timed with it. The base's
+shift mode is unchanged and holds ``scan_en`` at 1.
+
+Referenced to two asynchronous clocks, ``scan_en`` would fall under the
+833 ps crossing bound on every path into the other domain and miss it by
+more than 2.1 ns, since its input delay alone is 3.0 ns. Under one family
+the paths between the domains are timed as synchronous paths instead, so
+the pixel FIFO's pointer and word paths from ``clk_pix`` into ``clk_core``
+get hold checks at FF, where the ``clk_pix`` tree arrives about 40 ps
+ahead of the ``clk_core`` tree. The layout flow repairs them in a second
+hold repair on the shift constraints after the functional one.
+
+16.7 Spare cells
+----------------
+
+From release 1.2 the grade's base layers are held, so that any later
+change is a metal-only change wired from spare cells already in the
+layout. The spares are the only cells that serve no present function.
+They are grouped in clusters and placed by rule after the first global
+placement (``flow/spares.tcl``), before any change is known.
+
+A full cluster holds 23 gates and a tie cell. The kinds follow the
+grade's netlist, where inverters, buffers, the two-level AND-OR families
+(AO and OA, about a quarter of the logic), full adders (2,439, against 205
+majority gates) and SDFHx1 flops (17,428 of 17,555 flops) lead. The
+RVT delay cells follow the hold repair's own choice, which placed 1,385
+HB1, 1,138 HB3, 838 HB4 and 559 HB2 cells and no RVT buffer. A cluster
+holds a 2x RVT buffer all the same, because an HB cell is too weak to
+drive a longer wire in a later fix. Once the base layers are held, no
+master or threshold can change, so a later hold fix needs these RVT cells
+in place: with LVT buffers alone, a 30 ps fix at FF would take three
+spare buffers.
+
+The following table gives one full cluster. All cells are LVT unless
+marked RVT.
+
+====================  =====  ==========================================
+Cell                  Count  Purpose
+====================  =====  ==========================================
+INVx1, BUFx2          1, 1   inversion, repowering
+NAND2x1, NAND3x1      1, 1   two- and three-input NAND
+NOR2x1, NOR3x1        1, 1   two- and three-input NOR
+AND2x2, OR2x2         1, 1   AND and OR
+XOR2x1, XNOR2x1       1, 1   parity, compare
+AOI21x1, OAI21x1      1, 1   inverting AND-OR and OR-AND
+AO21x1, OA21x2        1, 1   the netlist's AND-OR and OR-AND families
+FAx1                  1      adder bit, majority
+SDFHx1                1      register, the scan flop that scan uses
+BUFx2 (RVT)           1      hold fix on a longer wire
+HB1, HB2, HB3, HB4    2, 1,  hold delay, in the hold repair's ratio
+(RVT)                 2, 1
+TIELOx1               1      the tie of every input
+====================  =====  ==========================================
+
+A partial cluster holds an INVx1, a BUFx2, a NAND2x1, a NOR2x1, an
+SDFHx1 and its tie. No cluster holds a clock gate.
+
+Every point of the rows must lie within 20 um of wire (the sum of its x
+and y distances) from a full cluster's centre, the mean of its cells'
+centres. A spare at distance d adds about 2d of wire to a path, out to
+the spare and back, at 0.173 fF/um on the signal layers. A 2x LVT drive
+at SS (about 2.3 ps/fF) turns that into 0.8 ps/um and a 1x drive (about
+4.5 ps/fF) into 1.6 ps/um, with under 3 ps of wire RC at 20 um. So a spare
+at 20 um costs 16 ps behind a 2x drive, within a 20 ps allowance of the
+grade's worst setup slack of about 50 ps. Behind a 1x driver it costs up
+to 31 ps, and the cluster's buffers can then repower the net.
+
+The memories' pin channels are 11 to 14 um wide and up to 42 um deep,
+so a point at a channel's closed end lies beyond the reach of any full
+cluster outside it. In a channel (the gap between two memories whose pins
+face each other, over their common height and the halos at its ends) a
+point may count a partial cluster instead. Partial clusters stand on the
+channel's centre line, as far towards the mouth as still reaches the
+closed end, which puts them near a third of the depth, and a second one
+where the first leaves points uncovered.
+
+No spare stands in a memory's 2.0 um halo or in a capture region, whose
+rows hold the capture registers alone. Spares may stand in the north
+strip, which reserves M4 and M6 tracks for the capture bus move and no
+sites. Over the transpose memories no cluster could reach the strip's
+upper rows from outside it.
+
+The clusters come from a greedy cover of the rows. Each step takes the
+candidate centre that reaches the most uncovered points, each point
+weighted by the placed cell area around it, so that the clusters follow
+the logic. Centres that another centre makes redundant are then dropped.
+The cover is planned on a coarse sample with a margin and then confirmed
+on the check's own sample (every 1 um on every row) with the clusters'
+real centres, adding clusters where a point is still beyond the rule.
+
+The gates' inputs are tied to their cluster's tie cell, and their outputs
+are left open. Gates, ties and tie nets are ``dont_touch``. Every spare is
+placed FIRM (FIXED in the DEF), so that incremental global placement,
+detailed placement, the SLVT step, the repairs and the trim stages leave
+it where the rule put it. A tied-off flop would be clocked in no mode, and
+using it later would add a sink to the held clock tree. So each spare flop
+takes the ungated clock that most flops within 20 um have (``clk_core``,
+or ``clk_pix`` by the pixel input) before the tree is built. It stays free
+of ``dont_touch`` so that the tree builder balances it, and the chains
+take it like any other scan flop. Its D is tied and its SE is on
+``scan_en``.
+
+The next table gives the plan as placed in the release 1.2 layout (run
+``fast4``).
+
+==============================  ==============================
+Figure                          Value
+==============================  ==============================
+Full clusters                   59 (band 1 16, band 2 15,
+                                band 3 19, band 4 9)
+Partial clusters                18 in the 10 pin channels
+Spare cells with their ties     1,524 (2.5% of the 60,168
+                                placed cells)
+Spare cell area                 172.6 um2 (1.6% of the cell
+                                area)
+Spare flops                     77 (72 on clk_core, 5 on
+                                clk_pix)
+Chain lengths                   1,100 or 1,101 (chains 0 to
+                                14), 1,128 (chain 15)
+==============================  ==============================
+
+About 1% of the cells would give some 25 full clusters, which keep the
+rows within about 30 um only. The rows are cut by 20 memories into
+channels and strips, and a cover at 20 um needs 59. The spare check
+(``scripts/check_spares.tcl``) holds the placed and the final DEF to these
+rules. It counts the cells by master and cluster, and measures the
+distance over every row. It checks the zones, the tied inputs and open
+outputs, and the flops' clocks, enables and chains. It also checks that
+every spare is FIXED and unmoved from placement to the final DEF.
 
 Each clk_core chain takes a horizontal stripe of rows and runs out along
 the lower half of the stripe and back along the upper half (section 14).
 In this grade the flops of one clock net (the port's or one clock gate's)
 follow each other within each half, the groups in the order of their mean
 x, so that a chain crosses between gated branches of the tree once a
-group. The chains keep their members and lengths, and the synchronizers
-stay out of them. The capture stages and the memories are clocked as in
+group. The chains keep their members and take the spare flops of section 16.7,
+and the synchronizers stay out of them. The capture stages and the memories are clocked as in
 the base.
 
-16.6 Floorplan
+16.8 Floorplan
 --------------
 
 The floorplan takes the die and every signal pin from the base's abstract

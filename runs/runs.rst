@@ -65,6 +65,9 @@ sfd-r11   014   complete sign-off   +35.00   0        +7.36   0         0    9,6
 eco-r11   014   complete sign-off   +14.93   0        +7.44   0         0    9,644     rebuilt 1.0 ECO: SIGNOFF PASS, 30 passed
 rel11     015   ``make signoff``    +49.53   0        +7.71   0         0    10,457    release 1.1: 38 steps pass, three levels SIGNOFF PASS
 ci11      015   ``.ci/run``         \-       \-       \-      \-        \-   \-        10 passed, 0 failed on commit 9cb29b8
+fast3     016   complete sign-off   +65.35   0        +4.80   0         0    10,687    spares: tie nets named as their ties, netlist unreadable
+fast4     016   complete sign-off   +50.39   0        +6.95   0         0    10,665    spares and timed scan_en: 28 passed, ``record`` moved
+fast4r    016   complete sign-off   +50.39   0        +6.95   0         0    10,665    the same with ``--record``: grade's rows rewritten
 ========  ====  ==================  =======  =======  ======  ========  ===  ========  ======================================================
 
 Each run's record is ``runs/NNN-*.rst`` with the number in the second

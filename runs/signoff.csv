@@ -28,16 +28,16 @@ sfd_eco,synth_cells,44407
 sfd_eco,timed_endpoints,70102
 sfd_eco,wire_length_um,357379
 sfd_fast,bench_cycles_per_tile,2048
-sfd_fast,cell_area_um2,10456.8
+sfd_fast,cell_area_um2,10665.3
 sfd_fast,core_area_um2,33872.3
 sfd_fast,die_area_um2,34721.4
-sfd_fast,excepted_endpoints,320
-sfd_fast,exceptions,9
-sfd_fast,hold_slack_ns,0.007713
+sfd_fast,excepted_endpoints,166
+sfd_fast,exceptions,8
+sfd_fast,hold_slack_ns,0.006947
 sfd_fast,max_delays_ns,0.833
 sfd_fast,period_ns,0.833
-sfd_fast,power_mw,185.868
-sfd_fast,setup_slack_ns,0.049529
+sfd_fast,power_mw,186.091
+sfd_fast,setup_slack_ns,0.05039
 sfd_fast,synth_cells,49990
-sfd_fast,timed_endpoints,75550
-sfd_fast,wire_length_um,394498
+sfd_fast,timed_endpoints,93592
+sfd_fast,wire_length_um,396656

@@ -12,6 +12,8 @@ block is built flat in ASAP7 for 1.06 GHz at SS (0.63 V, 100 C), with about
 44,000 logic cells and 20 memories, and takes one top-level ECO that moves the
 north capture span. A 1.20 GHz speed grade of the base, `sfd_fast`, has the
 same function, outline and pins, with its own RTL derivatives and layout.
+From release 1.2 the grade's layout holds 77 clusters of spare cells for
+later metal-only changes, and its shift mode times `scan_en`.
 
 ![Layout of the routed base revision](doc/layout.png)
 
@@ -25,6 +27,22 @@ in `flow/` and `eco/`. Every tool that the flow calls, with its version and
 the step it runs, is listed in [tools/README.rst](tools/README.rst).
 
 ## 1. Status
+
+**The 1.20 GHz grade of release 1.2 is signed off.** Its layout (run
+`fast4`, `doc/layout_fast.png`) holds 59 full and 18 partial spare
+clusters, 1,524 cells placed FIRM so that every row point lies within
+20 um of wire of a full cluster, or of a partial one in a memory pin
+channel (`doc/spares_fast.png`, specification section 16.7). Its shift
+mode times `scan_en` under one test clock, at +6188.07 ps setup at SS
+and +29.47 ps hold at FF (`make fast-timing`), and the paths between the
+domains get a second hold repair on the shift constraints. `signoff run
+signoff/sfd_fast.toml --record` on it (run `fast4r`) ended `SIGNOFF PASS
+sfd_fast` with +50.39 ps setup and +6.95 ps hold (record
+[runs/016-fast-spares.rst](runs/016-fast-spares.rst), excerpt
+[runs/excerpts/fast4r-sfd_fast.txt](runs/excerpts/fast4r-sfd_fast.txt)).
+The base and ECO layouts of release 1.0 rebuild byte for byte with the
+same flow. Release 1.1's grade layout is superseded; tag `v1.1` stays
+buildable.
 
 **Release 1.1 is signed off at commit 9cb29b8.** It holds the two 1.06 GHz
 revisions of release 1.0, rebuilt byte for byte, and the 1.20 GHz grade.
@@ -42,7 +60,7 @@ environment and an empty home folder ended `10 passed, 0 failed` (record
 passed`, and `.ci/run` ended `5 passed, 0 failed` (record
 [runs/009-release-1.0.rst](runs/009-release-1.0.rst)).
 
-**The 1.20 GHz grade is signed off.** `signoff run signoff/sfd_fast.toml
+**Release 1.1's grade.** `signoff run signoff/sfd_fast.toml
 --record` on the layout of run `fast2` ended `SIGNOFF PASS sfd_fast: 28 passed` (record
 [runs/014-fast-signoff.rst](runs/014-fast-signoff.rst), excerpt
 [runs/excerpts/fast2-sfd_fast.txt](runs/excerpts/fast2-sfd_fast.txt)). Its
@@ -70,39 +88,42 @@ The limiting paths of each grade:
   (`u_column.u_fft.u_twiddle.re_product_2`, about 20 cells deep), +35.0 ps.
 - 1.06 GHz ECO: `defect_ready` into the record queue's clock gates and
   occupancy count, 9 and 10 cells deep under the 470 ps budget, +14.9 ps.
-- 1.20 GHz grade: the row and column cores' twiddle partial products
-  (`u_twiddle.common_part_2`, from the registered factors, 14 to 16 cells
-  deep), +49.53 ps, ahead of the row core's rotator partial products
-  (+56.3 ps). Hold is limited by the pixel inputs into
-  `u_pixel_in.stage_data`, +7.71 ps.
+- 1.20 GHz grade: the row core's twiddle factor read
+  (`u_row.u_fft.u_twiddle.sine_0` to `factor_re_1`, 19 cells deep),
+  +50.39 ps, ahead of the column core's first butterfly stages (+59.8 ps).
+  Hold is limited by the capture inputs into `u_capture.stage1_data`,
+  +6.95 ps.
 
 The table gives the targets against runs `ms1` and `rel1` of release 1.0
-for the 1.06 GHz base, and against the sign-off run `fast2` and the
-project's own checks on the same layout for the 1.20 GHz grade.
+for the 1.06 GHz base, and against the sign-off run `fast4r` and the
+project's own checks on the same layout (run `fast4`) for the 1.20 GHz
+grade.
 
 | Item | Target | 1.06 GHz base | Run | 1.20 GHz grade | Run |
 |---|---|---|---|---|---|
-| Clock `clk_core` | 943 / 833 ps | 943 ps | ms1 | 833 ps | fast2 |
-| Setup slack at SS, func / shift | >= 0 | +35.00 / +706.7 ps | ms1 | +49.53 ps / +577.3 ps | fast2 |
-| Hold slack at FF, func / shift | >= 0 | +7.36 / +7.36 ps | ms1 | +7.71 ps / +7.71 ps | fast2 |
-| Tracker update loop alone | >= 0 | not reported | | +78.96 ps | fast2, make timing |
-| Flow's final timing against sign-off | | equal on the 5+5 worst ends | ms1, run 006 | equal on the 5+5 worst ends | fast2, make fast-timing |
-| Clock skew, clk_core / clk_pix | <= 80 ps | 40.6 / 16.0 ps | ms1, own check-skew | 49.2 / 23.7 ps | fast2, own check-skew |
-| Synthesized cells | about 50,000 | 44,407 | ms1 | 49,990 | fast2 |
-| Placed cells with scan, tree and repair | | 55,148 | ms1 | 58,069 | fast2 |
-| Hold buffers | | 7,360 | ms1 | 3,986 | fast2 |
-| Starting utilization | 52% (base) | 52.10% with scan | ms1, own check-floorplan | 54.95% with scan, in the base's core | fast2, own check-floorplan |
-| Die, 2:1 | 34,100 to 35,400 / 34,721 um2 | 263.52 x 131.76 um | ms1 (goals) | the same, pins and straps equal to the base's | fast2 (goals), own check-floorplan |
-| Static IR drop, VDD / VSS | <= 3% | 1.14% / 1.59% | ms1 | 1.29% / 1.80% | fast2 |
-| Power at SS, workload | | 161.3 mW (139.1 mW memories) | ms1 | 185.9 mW (157.1 mW memories) | fast2 |
-| Router and DRC violations | 0 | 0 / 0 | ms1 | 0 / 0 | fast2 |
-| LVS, equivalence, crossings, gate-level runs | pass | pass | ms1 | pass | fast2 |
-| Cycles per tile | <= 2048 | 2048 | ms1 | 2048 | fast2 |
-| Bench runs | all pass | 12 of 12 | ms1 | 12 of 12 at 0.833 ns | fast2 |
-| Line / branch coverage | >= 90% | 100% / 100% (433 of 433) | rel1 | 100% / 100% | fast2 |
-| Mutants caught, all / control | 85% / 70% | 100% / 90% | ms1 | 100% / 90% | fast2 |
-| SLVT share of logic cells | <= 25% | 6.87% | ms1, own check-vt | 0.73% | fast2, own check-vt |
-| Views against the layouts | 5 ps | within 1.0 ps, pins equal | ms1, own check-views | within 1.0 ps, pins equal to the DEF and the base | fast2, own check-views |
+| Clock `clk_core` | 943 / 833 ps | 943 ps | ms1 | 833 ps | fast4r |
+| Setup slack at SS, func / shift | >= 0 | +35.00 / +706.7 ps | ms1 | +50.39 ps / +6188.1 ps | fast4r |
+| Hold slack at FF, func / shift | >= 0 | +7.36 / +7.36 ps | ms1 | +6.95 ps / +6.95 ps | fast4r |
+| `scan_en` in shift, setup / hold | >= 0 | held at 1, not timed | | +6188.07 / +29.47 ps | fast4, make fast-timing |
+| Tracker update loop alone | >= 0 | not reported | | +80.8 ps | fast4, flow report |
+| Flow's final timing against sign-off | | equal on the 5+5 worst ends | ms1, run 006 | equal worst setup and hold | fast4, make fast-timing |
+| Clock skew, clk_core / clk_pix | <= 80 ps | 40.6 / 16.0 ps | ms1, own check-skew | 44.7 / 13.3 ps | fast4, own check-skew |
+| Synthesized cells | about 50,000 | 44,407 | ms1 | 49,990 | fast4r |
+| Placed cells with scan, tree and repair | | 55,148 | ms1 | 60,168 | fast4r |
+| Spare cells with their ties | | none | | 1,524 in 59 full and 18 partial clusters, 172.6 um2 | fast4, own check-spares |
+| Hold buffers | | 7,360 | ms1 | 3,924 | fast4 |
+| Starting utilization | 52% (base) | 52.10% with scan | ms1, own check-floorplan | 54.95% with scan, in the base's core (56.70% placed, with the spares) | fast4, own check-floorplan |
+| Die, 2:1 | 34,100 to 35,400 / 34,721 um2 | 263.52 x 131.76 um | ms1 (goals) | the same, pins and straps equal to the base's | fast4r (goals), own check-floorplan |
+| Static IR drop, VDD / VSS | <= 3% | 1.14% / 1.59% | ms1 | 1.29% / 1.80% | fast4r |
+| Power at SS, workload | | 161.3 mW (139.1 mW memories) | ms1 | 186.1 mW (157.1 mW memories, 3.40 mW leakage) | fast4r |
+| Router and DRC violations | 0 | 0 / 0 | ms1 | 0 / 0 | fast4r |
+| LVS, equivalence, crossings, gate-level runs | pass | pass | ms1 | pass | fast4r |
+| Cycles per tile | <= 2048 | 2048 | ms1 | 2048 | fast4r |
+| Bench runs | all pass | 12 of 12 | ms1 | 12 of 12 at 0.833 ns | fast4r |
+| Line / branch coverage | >= 90% | 100% / 100% (433 of 433) | rel1 | 100% / 100% | fast4r |
+| Mutants caught, all / control | 85% / 70% | 100% / 90% | ms1 | 100% / 90% | fast4r |
+| SLVT share of logic cells | <= 25% | 6.87% | ms1, own check-vt | 0.68% | fast4, own check-vt |
+| Views against the layouts | 5 ps | within 1.0 ps, pins equal | ms1, own check-views | within 1.0 ps, pins equal to the DEF and the base | fast4, own check-views |
 | ECO cells added or moved | <= 2% | 0.47% (262 added, 0 moved) | ms1 (ECO), own check-eco | no ECO of the grade | |
 | ECO setup / hold slack | >= 0 | +14.93 / +7.43 ps | ms1 (ECO) | | |
 
@@ -149,14 +170,21 @@ project's own checks on the same layout for the 1.20 GHz grade.
   block. A top gets no such credit. On the capture outputs it reaches
   19.8 ps at SS in the ECO revision (`doc/integration.rst`, section 3.1).
 - **Hold margin.** Hold slack at FF is +7.36 ps in the base, +7.43 ps in
-  the ECO and +7.71 ps in the 1.20 GHz grade. A top that times the block
+  the ECO and +6.95 ps in the 1.20 GHz grade. A top that times the block
   flat may see a few picoseconds less.
-- **The grade's flow-only exception.** Where the layout flow leaves
-  `scan_en` open for hold repair, `constraints/func_fast.sdc` times its
-  setup over one 10 ns shift period. Sign-off never sets that switch and
-  holds `scan_en` constant in both modes, so no sign-off path is relaxed,
-  but the transition of `scan_en` itself is timed by no sign-off mode, in
-  either grade.
+- **The scan enable in shift.** The 1.20 GHz grade's shift mode times
+  `scan_en` under one test clock, as the flow-only exception of
+  `constraints/func_fast.sdc` assumes. The 1.06 GHz base and ECO keep
+  their released constraints, which hold `scan_en` at 1 in shift, so in
+  those revisions its transition is still timed by no sign-off mode.
+- **Spare cells.** The 20 um rule over rows that the memories cut into
+  channels and strips takes 59 full and 18 partial clusters, 2.5% of the
+  placed cells and 1.6% of the cell area, against the 1% first planned.
+  A spare at 20 um costs about 16 ps behind a 2x driver and up to 31 ps
+  behind a 1x driver. Spares stand in the north strip, which keeps M4 and
+  M6 tracks for the capture bus move but no sites. No change has yet been
+  wired from them, so the metal-only path is shown only by the spare
+  check and sign-off on the unchanged layout.
 - **The grade's SLVT.** SLVT is chosen by query on the paths with less than
   20 ps of setup slack, with a 20% ceiling in the flow; the repairs may
   size such a cell back to LVT. The grade's layout ended at 0.73%.
@@ -193,6 +221,7 @@ Only its `SIGNOFF PASS` signs a level off.
 | `signoff run signoff/sfd_eco.toml` | the whole sign-off of the ECO revision |
 | `make fast-TARGET` | `TARGET` for the 1.20 GHz grade, in `build/sfd_fast/` (`fast-finish`, `fast-timing`, `fast-views`, `fast-check-views`, `fast-check-floorplan`, `fast-checks`...) |
 | `signoff run signoff/sfd_fast.toml` | the whole sign-off of the 1.20 GHz grade |
+| `make fast-check-spares-placed`, `fast-check-spares`, `fast-check-spares-fails` | the grade's spare clusters on the placed DEF, on the final DEF against the placed one, and on a bad case |
 | `make check-frozen` | the rebuilt 1.06 GHz layouts against release 1.0's hashes |
 | `make timing-at-fast` | the base layout timed at 0.833 ns, with its failing ends by unit |
 | `scripts/excerpt.sh LOG RUN_DIR TEXT` | a short excerpt of a sign-off run, with its worst paths, for `runs/excerpts/` |
