@@ -68,6 +68,8 @@ ci11      015   ``.ci/run``         \-       \-       \-      \-        \-   \- 
 fast3     016   complete sign-off   +65.35   0        +4.80   0         0    10,687    spares: tie nets named as their ties, netlist unreadable
 fast4     016   complete sign-off   +50.39   0        +6.95   0         0    10,665    spares and timed scan_en: 28 passed, ``record`` moved
 fast4r    016   complete sign-off   +50.39   0        +6.95   0         0    10,665    the same with ``--record``: grade's rows rewritten
+rel12     017   ``make signoff``    +50.39   0        +6.95   0         0    10,665    release 1.2: 41 steps pass, three levels SIGNOFF PASS
+ci12      017   ``.ci/run``         \-       \-       \-      \-        \-   \-        12 passed, 0 failed on commit a0e32e5
 ========  ====  ==================  =======  =======  ======  ========  ===  ========  ======================================================
 
 Each run's record is ``runs/NNN-*.rst`` with the number in the second

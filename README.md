@@ -28,6 +28,17 @@ the step it runs, is listed in [tools/README.rst](tools/README.rst).
 
 ## 1. Status
 
+**Release 1.2 is signed off at commit a0e32e5.** It holds the two 1.06 GHz
+revisions of release 1.0, rebuilt byte for byte, and the 1.20 GHz grade
+with its spare clusters and timed scan enable. On that commit, in a fresh
+clone, `make signoff SIGNOFF_FLAGS=--release` (run `rel12`) passed all 41
+steps in 1 h 41 min with `SIGNOFF PASS sfd: 29 passed`, `SIGNOFF PASS
+sfd_eco: 30 passed` and `SIGNOFF PASS sfd_fast: 29 passed`, every level
+with `--release`, and `.ci/run` with a bare environment and an empty home
+folder ended `12 passed, 0 failed` (record
+[runs/017-release-1.2.rst](runs/017-release-1.2.rst), excerpts
+`runs/excerpts/rel12-*.txt`). `signoff/pending` is empty.
+
 **The 1.20 GHz grade of release 1.2 is signed off.** Its layout (run
 `fast4`, `doc/layout_fast.png`) holds 59 full and 18 partial spare
 clusters, 1,524 cells placed FIRM so that every row point lies within
@@ -44,7 +55,7 @@ The base and ECO layouts of release 1.0 rebuild byte for byte with the
 same flow. Release 1.1's grade layout is superseded; tag `v1.1` stays
 buildable.
 
-**Release 1.1 is signed off at commit 9cb29b8.** It holds the two 1.06 GHz
+**Release 1.1** was signed off at commit 9cb29b8. It holds the two 1.06 GHz
 revisions of release 1.0, rebuilt byte for byte, and the 1.20 GHz grade.
 On that commit, in a fresh clone, `make signoff SIGNOFF_FLAGS=--release`
 (run `rel11`) passed all 38 steps in 1 h 43 min with `SIGNOFF PASS sfd: 29
