@@ -120,8 +120,15 @@ Bits     Name       Meaning
 19:4     drops      records dropped since the last status record sent,
                     saturating at 65,535
 3        overflow   a hit of the tile found no free cluster label
-2:0      0
+2        clamp_max  the step was limited by ``THR_MAX`` (section 5.1 of
+                    the specification)
+1        clamp_min  the step was limited by ``THR_MIN``
+0        0
 =======  =========  =====================================================
+
+The clamp flags are carried by the 1.20 GHz grade's metal-only revision
+alone (release 1.3). The 1.06 GHz base and its ECO revision, and the
+1.20 GHz grade as released in 1.2, send bits 2:1 as 0.
 
 The residual record body carries two window pixels in diagnostic mode.
 

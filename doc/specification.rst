@@ -355,8 +355,24 @@ tile's hit count ``H`` steps the threshold of its column::
     T' = max(T >> 1, THR_MIN)  if H < HIT_LOW
     T' = T                     otherwise
 
-Stepping continues from a written threshold. After a core reset every
-stepped threshold is the reset value of ``THRESHOLD``.
+The raise comes first, so with ``HIT_LOW`` above ``HIT_HIGH`` a count that
+meets both conditions doubles the threshold. Stepping continues from a
+written threshold. After a core reset every stepped threshold is the
+reset value of ``THRESHOLD``.
+
+In the grade's metal-only revision (section 16.9) the tile's status
+record also tells a threshold that the step pinned at a limit from one
+that settled there::
+
+    clamp_max = 1  if H > HIT_HIGH and 2 T > THR_MAX
+    clamp_min = 1  if H <= HIT_HIGH and H < HIT_LOW and (T >> 1) < THR_MIN
+
+Both flags are 0 in every other case, so they stay 0 for ``2 T = THR_MAX``,
+for ``(T >> 1) = THR_MIN`` and when the threshold holds. ``T`` is the
+tile's own threshold, written or stepped. The flags travel only in the
+tile's status record. A dropped status record loses them, while its drop
+count carries to the next status record as before. In every other
+revision both bits are 0.
 
 5.2 Clustering
 --------------
@@ -1026,3 +1042,25 @@ by one or two gcell edges in the east band.
 The block's static IR drop adds to the top's. Where the top holds this
 grade, the top's share of the 3% is what is left after the grade's own
 measured drop, which the integration notes give.
+
+16.9 Metal-only change: clamp flags
+-----------------------------------
+
+Release 1.3 changes the grade's function on the metal and via masks
+alone, with gates taken from the spare clusters of section 16.7. The
+status record's bits 2:1 carry the clamp flags of section 5.1. No port,
+record format, latency or throughput changes.
+
+The flags are registered at the step, in the cycle in which the stepped
+threshold is written, and the status record reads them as it reads the
+stepped threshold. A tile's readout ends before the next tile's last
+pixel, so the flags of a status record are always those of its own tile.
+A core reset between the step and the status record clears the tile
+pipeline, and that status record is not sent (``interface.rst``, section
+6). An empty tile period gives no step and no status record.
+
+The RTL, reference model and testbench of this revision are the grade's
+with the patches in ``eco/`` applied to a copy, which make writes into the
+revision's build folder. The revision is signed off as the level
+``sfd_fast_eco``, whose layout starts from the grade's release 1.2 layout
+and keeps its cells, places, clock tree and base layers.
