@@ -322,4 +322,5 @@ signoff:
 
 include checks.mk
 include eco.mk
+include fast_eco.mk
 include views.mk
