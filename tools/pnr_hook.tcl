@@ -19,5 +19,8 @@ switch $::env(SFD_STAGE) {
   trim        { check_run -allow {ANT-9700 DRT-9890} {placement clocked routed route_violations setup hold} }
   trim_shift  { check_run -allow {ANT-9700 DRT-9890} {placement clocked routed route_violations setup hold} }
   finish      { check_run -allow {ANT-9700 DRT-9890} {placement clocked routed route_violations} }
+  eco_patch   { check_run placement }
+  eco_route   { check_run -allow {ANT-9700 DRT-9890} route_violations }
+  eco_finish  { check_run -allow {ANT-9700 DRT-9890} {placement clocked routed route_violations} }
   default     { check_run }
 }

@@ -37,6 +37,11 @@ LAYOUT_ALLOW := STA-1140,STA-1122,STA-1556
 # sign-off's timer.
 SHIFT_LAYOUT_ALLOW := $(LAYOUT_ALLOW),STA-1062
 
+# The grade's metal-only change is routed in a session without Liberty
+# or constraints, where global_route reports the missing timer as
+# GRT-0300 and GRT-0301 even with critical nets at 0.
+ECO_ROUTE_LAYOUT_ALLOW := $(LAYOUT_ALLOW),GRT-0300,GRT-0301
+
 # $(call layout,STAGE,SCRIPT), with its log and seconds in the build folder
 layout = start=$$(date +%s); \
          SFD_BUILD=$(BUILD) SFD_TOP=$(TOP) SFD_THREADS=$(THREADS) SFD_STAGE=$(1) SFD_HOOK=tools/pnr_hook.tcl \
