@@ -323,4 +323,5 @@ signoff:
 include checks.mk
 include eco.mk
 include fast_eco.mk
+include fast_eco_checks.mk
 include views.mk
