@@ -15,6 +15,7 @@ COLOURS = {
     "memory": (190, 200, 120),
     "full": (235, 60, 60),
     "partial": (250, 170, 40),
+    "used": (60, 220, 90),
     "ring": (255, 255, 255),
 }
 
@@ -47,6 +48,13 @@ def read_sizes(paths):
 
 
 def main(def_path, png_path, *lefs):
+    # --used FILE marks the clusters of the cells that a change wired
+    used = set()
+    if lefs and lefs[0] == "--used":
+        for line in open(lefs[1]):
+            if line.startswith("used "):
+                used.add(line.split()[2].split("_")[1])
+        lefs = lefs[2:]
     die, rows, cells = read_def(def_path)
     sizes = read_sizes(lefs)
     width = int(die[2] * SCALE) + 1
@@ -80,7 +88,7 @@ def main(def_path, png_path, *lefs):
     # Each cluster as a block of colour with a ring around it, so that
     # a cluster a few microns wide shows at this scale
     for cluster, boxes in clusters.items():
-        colour = COLOURS["full" if cluster.startswith("f") else "partial"]
+        colour = COLOURS["used" if cluster in used else "full" if cluster.startswith("f") else "partial"]
         x0 = min(box[0] for box in boxes) - 1.0
         y0 = min(box[1] for box in boxes) - 1.0
         x1 = max(box[2] for box in boxes) + 1.0
@@ -99,7 +107,8 @@ def main(def_path, png_path, *lefs):
         out.write(chunk(b"IDAT", zlib.compress(raw, 9)))
         out.write(chunk(b"IEND", b""))
     full = sum(1 for cluster in clusters if cluster.startswith("f"))
-    print(f"spare picture: {full} full and {len(clusters) - full} partial clusters marked in {png_path}")
+    print(f"spare picture: {full} full and {len(clusters) - full} partial clusters marked in {png_path}"
+          + (f", {len(used)} used by the change" if used else ""))
 
 
 if __name__ == "__main__":
