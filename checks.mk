@@ -121,16 +121,22 @@ check-vt-fails: $(VT_LAYOUT)
 	@$(call expect_failure,Vt,$(call check_layout,check_bad_vt,scripts/check_vt.tcl,$(CHECKS)/vt_bad/bad_vt.odb,$(CHECKS)/vt_bad),$(CHECKS)/vt_bad/check_bad_vt.log,^MISS  SLVT)
 
 # ------------------------------------------------------------------
-# Release 1.0 rebuilt byte for byte
+# Released layouts rebuilt byte for byte
 # ------------------------------------------------------------------
 
 .PHONY: check-frozen check-frozen-fails
 
-FROZEN_LIST := signoff/release-1.0.sha256
-FROZEN_BAD  := $(CHECKS)/frozen_bad
+FROZEN_LIST  := signoff/release-1.0.sha256
+FROZEN_GRADE := signoff/release-1.2.sha256
+FROZEN_BAD   := $(CHECKS)/frozen_bad
 
+# The base and its ECO as released in 1.0, and the grade as released
+# in 1.2, from which the grade's metal-only change starts
 check-frozen:
-	@scripts/check_frozen.sh $(FROZEN_LIST)
+	@status=0; \
+	scripts/check_frozen.sh $(FROZEN_LIST) || status=1; \
+	scripts/check_frozen.sh $(FROZEN_GRADE) || status=1; \
+	exit $$status
 
 # A copy of the files in which the base's DEF has one line more
 check-frozen-fails:

@@ -48,6 +48,7 @@ endef
 
 ifeq ($(GRADE),fast)
 $(eval $(call revision_views,fast,$(BUILD)/final.odb,$(BUILD)/final.gds,$(FUNC_SDC),$(BUILD)/final.spef))
+$(eval $(call revision_views,fast_eco,$(FAST_ECO)/final.odb,$(FAST_ECO)/final.gds,$(FUNC_SDC),$(FAST_ECO)/final.spef))
 else
 $(eval $(call revision_views,base,$(BUILD)/final.odb,$(BUILD)/final.gds,constraints/func.sdc,$(BUILD)/final.spef))
 $(eval $(call revision_views,eco,$(ECO)/final.odb,$(ECO)/final.gds,eco/func.sdc,$(ECO)/final.spef))
@@ -104,6 +105,36 @@ check-views-fails: $(VIEW_CHECK_BASE)/final.def
 	@$(call expect_failure,views,$(call check_revision_views,fast,$(VIEW_CHECK_BASE),$(VIEW_CHECK_BAD)/views,$(FUNC_SDC),$(VIEW_CHECK_VIEWS)/base/$(TOP).lef,$(VIEW_CHECK_BAD)/run),$(VIEW_CHECK_BAD)/run/fast_model_SS.log,^MISS  fast SS )
 	@grep -q "^pass  fast LEF pin shapes: 0 of " $(VIEW_CHECK_BAD)/run/fast_pins.log \
 	  || { echo "the views check did not pass the grade's own pins in the bad case"; exit 1; }
+
+# The metal-only change's views against its layout, its pins against the
+# base's, and its abstract equal to the grade's
+.PHONY: check-views-eco check-views-eco-fails
+
+check-views-eco: $(FAST_ECO)/final.def
+	@$(call check_revision_views,fast_eco,$(FAST_ECO),$(VIEW_CHECK_VIEWS)/fast_eco,$(FUNC_SDC),$(VIEW_CHECK_VIEWS)/base/$(TOP).lef,$(VIEW_CHECK_OUT)/fast_eco); \
+	status=$$?; \
+	python3 scripts/same_lef.py $(VIEW_CHECK_VIEWS)/fast_eco/$(TOP).lef $(VIEW_CHECK_VIEWS)/fast/$(TOP).lef \
+	  > $(VIEW_CHECK_OUT)/fast_eco/same_lef.log 2>&1 || status=1; \
+	cat $(VIEW_CHECK_OUT)/fast_eco/same_lef.log; \
+	misses=$$(cat $(VIEW_CHECK_OUT)/fast_eco/*.log | grep -c '^MISS'); \
+	if [ $$status -ne 0 ]; then echo "views check: $$misses misses, or a step that could not run"; exit 1; fi; \
+	echo "views check: the grade's metal-only change passes"
+
+# Its views with the base's Liberty models in place of its own, and its
+# abstract with the first supply strap moved
+VIEW_CHECK_BAD_ECO := $(VIEW_CHECK_OUT)/bad_fast_eco
+
+check-views-eco-fails: $(FAST_ECO)/final.def
+	@rm -rf $(VIEW_CHECK_BAD_ECO) && mkdir -p $(VIEW_CHECK_BAD_ECO)/views
+	@for file in $(abspath $(wildcard $(VIEW_CHECK_VIEWS)/fast_eco/*)); do ln -s $$file $(VIEW_CHECK_BAD_ECO)/views/; done
+	@for corner in $(VIEW_CORNERS); do \
+	  ln -sf $(abspath $(VIEW_CHECK_VIEWS)/base/$(TOP)_$$corner.lib) $(VIEW_CHECK_BAD_ECO)/views/$(TOP)_$$corner.lib; \
+	done
+	@$(call expect_failure,views,$(call check_revision_views,fast_eco,$(FAST_ECO),$(VIEW_CHECK_BAD_ECO)/views,$(FUNC_SDC),$(VIEW_CHECK_VIEWS)/base/$(TOP).lef,$(VIEW_CHECK_BAD_ECO)/run),$(VIEW_CHECK_BAD_ECO)/run/fast_eco_model_SS.log,^MISS  fast_eco SS )
+	@awk '!moved && /^        RECT  /{sub(/RECT  /, "RECT  1"); moved = 1} {print}' $(VIEW_CHECK_VIEWS)/fast_eco/$(TOP).lef \
+	  > $(VIEW_CHECK_BAD_ECO)/bad.lef
+	@$(call expect_failure,abstract,python3 scripts/same_lef.py $(VIEW_CHECK_BAD_ECO)/bad.lef $(VIEW_CHECK_VIEWS)/fast/$(TOP).lef \
+	  > $(VIEW_CHECK_BAD_ECO)/same_lef.log,$(VIEW_CHECK_BAD_ECO)/same_lef.log,^MISS  .*first PIN VDD differs)
 
 else
 

@@ -55,6 +55,12 @@ signoff_step signoff/sfd_fast.toml build/signoff/ci-fast-function --only $functi
   > build/signoff/ci-fast-function.out 2>&1 &
 fast_function=$!
 
+# Function of the grade's metal-only change, on its patched sources
+{ make fast-eco-source && \
+  signoff_step signoff/sfd_fast_eco.toml build/signoff/ci-fast-eco-function --only $function_checks; } \
+  > build/signoff/ci-fast-eco-function.out 2>&1 &
+fast_eco_function=$!
+
 # Function: lock, design, bench, coverage and mutants
 step function signoff_step signoff/sfd.toml build/signoff/ci-function --only $function_checks
 
@@ -77,6 +83,11 @@ step fast-spare-check make fast-check-spares-placed
 step fast-spare-check-fails make fast-check-spares-fails
 step fast-equivalence make fast-equiv
 step fast-early make fast-early
+
+# The metal-only change: its function, and its constraints on the
+# synthesized patched RTL, since CI lays out no change
+step fast-eco-function background_step $fast_eco_function build/signoff/ci-fast-eco-function.out
+step fast-eco-early make fast-eco-early
 
 echo
 for name in "${failures[@]}"; do

@@ -5,7 +5,7 @@
 
 # SIGNOFF_FLAGS (for example --record or --release) go to every sign-off
 # run, and FAST_SIGNOFF_FLAGS, where set, replace them for the 1.20 GHz
-# grade alone. Every step runs even after a failure, so that one run
+# grade and its metal-only change alone. Every step runs even after a failure, so that one run
 # shows all that is left.
 
 set -u
@@ -52,6 +52,7 @@ signoff_level() {
 
 step base-layout        make finish THREADS="$threads"
 step eco-layout         make eco THREADS="$threads"
+step fast-layout        make fast-finish THREADS="$threads"
 step frozen             make check-frozen
 step frozen-bad         make check-frozen-fails
 step final-timing       make -j 4 timing eco-timing THREADS=2
@@ -82,7 +83,6 @@ step views-check-bad    make check-views-fails
 # ------------------------------------------------------------------
 
 fast=build/sfd_fast/final.odb
-step fast-layout        make fast-finish THREADS="$threads"
 step fast-timing        make -j 4 fast-timing THREADS=2
 step fast-views         make fast-views
 step fast-floorplan     make fast-check-floorplan
@@ -102,16 +102,34 @@ step fast-spares        make fast-check-spares
 step fast-spares-bad    make fast-check-spares-fails
 
 # ------------------------------------------------------------------
+# The grade's metal-only change on its release 1.2 layout
+# ------------------------------------------------------------------
+
+fast_eco=build/sfd_fast_eco/final.odb
+step fast-eco-synth     make fast-eco-synth THREADS="$threads"
+step fast-eco-layout    make fast-eco
+eco_rtl=$(python3 -c 'import json; print(" ".join(json.load(open("build/sfd_fast_eco/source/design_fast.json"))["files"]))')
+step fast-eco-four-state make fast-check-xprop CHECKS=build/checks_fast_eco RTL_FILES="$eco_rtl"
+step fast-eco-timing    make -j 4 fast-eco-timing THREADS=2
+step fast-eco-scan      make fast-check-scan LAYOUT=$fast_eco CHECKS=build/checks_fast_eco
+step fast-eco-scan-bad  make fast-check-scan-fails LAYOUT=$fast_eco CHECKS=build/checks_fast_eco
+step fast-eco-views-check make fast-check-views-eco
+step fast-eco-views-check-bad make fast-check-views-eco-fails
+step masks              make fast-eco-check-masks
+step masks-bad          make fast-eco-check-masks-fails
+
+# ------------------------------------------------------------------
 # Sign-off of each level, one at a time
 # ------------------------------------------------------------------
 
 step signoff-sfd        signoff_level signoff/sfd.toml build/signoff/sfd $flags
 step signoff-sfd_eco    signoff_level signoff/sfd_eco.toml build/signoff/sfd_eco $flags
 step signoff-sfd_fast   signoff_level signoff/sfd_fast.toml build/signoff/sfd_fast $fast_flags
+step signoff-sfd_fast_eco signoff_level signoff/sfd_fast_eco.toml build/signoff/sfd_fast_eco $fast_flags
 
 echo
 printf '%s\n' "${results[@]}" > build/signoff.summary
-levels="sfd and sfd_eco with '${flags}', sfd_fast with '${fast_flags}'"
+levels="sfd and sfd_eco with '${flags}', sfd_fast and sfd_fast_eco with '${fast_flags}'"
 if [ $failed -eq 0 ]; then
   echo "make signoff: all ${#results[@]} steps pass, every level SIGNOFF PASS ($levels)"
 else
