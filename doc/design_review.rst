@@ -356,3 +356,43 @@ and the following table gives each with the test or run that covers it.
      - RVT buffers and HB delay cells in every full cluster, in the hold
        repair's ratio (16.7).
      - The spare check's count by master.
+
+4. Metal-only change of the grade
+=================================
+
+The plan of release 1.3 (specification, section 16.9) was reviewed before
+its work began. Its two cases were taken into the plan, and the following
+table gives each with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A spare x1 gate spliced in series at 20 um costs its own delay and
+       both wire legs, about 47 to 59 ps at SS, not the 16 ps that the
+       placement rule counts, against +50.39 ps of worst slack.
+     - high
+     - The flags are registered in spare flops at the step, so the status
+       push gains one gate. Before wiring, the ECO script reports the SS
+       slack of every net that it splices or loads with the change's cost,
+       and stops where 10 ps of margin are not left. The long legs to the
+       push are driven by a spare BUFx2 (16.9).
+     - The splice slack report, the worst path through each changed net
+       at SS and FF, and sign-off's ``slack`` check on the changed layout,
+       run 018.
+   * - M2
+     - A bench and model patched by the RTL's authors would judge the new
+       function outside the lock.
+     - high
+     - The model and bench change was written first, from the
+       specification's text, and committed apart from the RTL patch. It
+       keeps every check of the locked bench (16.9).
+     - Sign-off's ``bench``, ``gatesim``, ``coverage`` and ``mutants``
+       checks on the patched RTL, its synthesis and the final netlist,
+       run 018.

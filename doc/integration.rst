@@ -278,3 +278,37 @@ Static IR drop, VDD / VSS  1.29% / 1.80%
 Where the top holds this grade, its share of the 3% per rail is what is
 left after the grade's drop above, not the base's. The memories' power is
 assumed, so power and drop are estimates, as for the base.
+
+8.4 Metal-only change
+---------------------
+
+Release 1.3 adds the clamp flags to the grade's status record
+(``interface.rst``, section 3) as a change on the metal and via masks
+alone (specification, section 16.9). For the top nothing else changes:
+the die, every pin and strap, the LEF abstract (equal to the grade's in
+every pin and obstruction block), the clock tree and its insertion, and
+the port budgets are the grade's. ``make fast-eco fast-views`` writes its
+views into ``build/views/fast_eco/``, and ``make
+fast-check-views-eco`` checks them as section 7 describes. The netlist
+view names the 16 spare cells that the change uses with their new nets,
+and the two flag registers are the spare flops ``spare_f03_15`` and
+``spare_f52_15``, which stay in their scan chains. The masks that change
+are M2 to M6 and the vias V1 to V5. The base layers, V6 and M7 are those
+of release 1.2.
+
+The worst slack of each port group in the flat timing of ``make
+fast-check-views-eco`` on the changed layout (run ``feco1``) is listed
+below in ps. The Liberty views agree with it within 0.4 ps at every
+corner.
+
+=============  =========  ========
+Port group     Setup, SS  Hold, FF
+=============  =========  ========
+Pixel stream   +403.3     +10.1
+Defect stream  +110.0     +18.6
+Capture in     +223.3     +5.9
+Capture out    +209.4     +29.5
+=============  =========  ========
+
+Power, leakage and static drop equal the grade's of section 8.3 to the
+figures given there (sign-off run ``feco1r``).

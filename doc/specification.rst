@@ -1064,3 +1064,65 @@ with the patches in ``eco/`` applied to a copy, which make writes into the
 revision's build folder. The revision is signed off as the level
 ``sfd_fast_eco``, whose layout starts from the grade's release 1.2 layout
 and keeps its cells, places, clock tree and base layers.
+
+The RTL patch adds two registers to ``sfd_detector`` on the ungated
+``clk_core``, written when ``tile_end`` is high, and puts them into bits
+2:1 of the status record's ``next_data``. The spares hold no clock gate
+and the tree is held, so no register of the change may sit behind a
+gate.
+
+The terms of the new function already exist as nets of the grade's
+netlist, because the step selects its result with them. They were found
+by ``eco/find_nets.py``, which evaluates the netlist over 4,096 random
+register states and matches every net against the RTL's expressions, and
+are named in ``eco/fast_eco.tcl``. The equivalence check against the
+synthesized patch proves them. The following table gives them.
+
+=======================  ==========================================
+Net                      Function
+=======================  ==========================================
+``u_detector._1873_``    ``!(H > HIT_HIGH)``
+``u_detector._1903_``    ``!(2 T > THR_MAX)``
+``u_detector._1885_``    ``H < HIT_LOW``
+``u_detector._1863_``    ``!((T >> 1) < THR_MIN)``
+``u_detector._1023_``    ``tile_end``
+``u_detector._1111_``    neither a residual nor a defect record is
+                         pushed (the status record's select)
+``u_detector._1196_``    bit 2 of ``next_data`` before the change
+``u_detector._1187_``    bit 1 of ``next_data`` before the change
+=======================  ==========================================
+
+Each flag is held in the SDFHx1 of a full cluster near the step's
+compares, with the flag's own polarity. Its QN keeps its scan chain load.
+The gates below form the flag's next value, and the flag goes to the push
+through the cluster's inverter and 2x buffer, since the push register
+lies about 60 um away. A third cluster next to the push register adds
+each flag to its ``next_data`` bit, so that the push path gains one gate.
+
+==========  ======================================================
+Flag        Gates
+==========  ======================================================
+clamp_max   ``set = NOR2(!raising, !over_max)``,
+            ``hold = NOR3(tile_end, QN, 0)``,
+            ``D = AO21(tile_end, set, hold)``
+clamp_min   ``lowering_n = NAND2(!raising, below_low)``,
+            ``set = NOR2(lowering_n, !under_min)``,
+            ``hold = NOR3(tile_end, QN, 0)``,
+            ``D = AO21(tile_end, set, hold)``
+bit 2       ``D = AO21(status_select, clamp_max, old)``
+bit 1       ``D = OR2(old, AND2(status_select, clamp_min))``
+==========  ======================================================
+
+The ECO script takes the spares by query. Each group gets the nearest
+full cluster, measured from the drivers and flops that it joins, that
+still holds all its masters free. Before any wire is laid, the script
+reports the slack at SS of every net that it splices or loads, on the
+grade's extracted parasitics, and the cost of the change from the
+placement estimate. It stops where less than 10 ps would be left.
+
+The changed nets are routed in a session of their own, in which every
+other net is turned into a special net with its wires and vias as
+special shapes. The router then routes the changed nets around them and
+moves nothing else. Their wiring is spliced into the patched layout,
+which is checked for opens and router DRC. Every cell keeps its place,
+master and orientation.

@@ -41,3 +41,17 @@ sfd_fast,setup_slack_ns,0.05039
 sfd_fast,synth_cells,49990
 sfd_fast,timed_endpoints,93592
 sfd_fast,wire_length_um,396656
+sfd_fast_eco,bench_cycles_per_tile,2048
+sfd_fast_eco,cell_area_um2,10665.3
+sfd_fast_eco,core_area_um2,33872.3
+sfd_fast_eco,die_area_um2,34721.4
+sfd_fast_eco,excepted_endpoints,166
+sfd_fast_eco,exceptions,8
+sfd_fast_eco,hold_slack_ns,0.006117
+sfd_fast_eco,max_delays_ns,0.833
+sfd_fast_eco,period_ns,0.833
+sfd_fast_eco,power_mw,186.091
+sfd_fast_eco,setup_slack_ns,0.05039
+sfd_fast_eco,synth_cells,49915
+sfd_fast_eco,timed_endpoints,93596
+sfd_fast_eco,wire_length_um,396838

@@ -13,7 +13,10 @@ block is built flat in ASAP7 for 1.06 GHz at SS (0.63 V, 100 C), with about
 north capture span. A 1.20 GHz speed grade of the base, `sfd_fast`, has the
 same function, outline and pins, with its own RTL derivatives and layout.
 From release 1.2 the grade's layout holds 77 clusters of spare cells for
-later metal-only changes, and its shift mode times `scan_en`.
+later metal-only changes, and its shift mode times `scan_en`. Release 1.3
+takes the first such change: the status record carries the threshold
+step's clamp flags, wired from three spare clusters on the metal and via
+masks alone (level `sfd_fast_eco`).
 
 ![Layout of the routed base revision](doc/layout.png)
 
@@ -27,6 +30,22 @@ in `flow/` and `eco/`. Every tool that the flow calls, with its version and
 the step it runs, is listed in [tools/README.rst](tools/README.rst).
 
 ## 1. Status
+
+**The grade's metal-only change of release 1.3 is signed off.** The
+status record's bits 2:1 now carry `clamp_max` and `clamp_min`
+(`doc/interface.rst`, section 3; specification sections 5.1 and 16.9).
+The RTL, model and bench changes are patches in `eco/`, applied to a copy;
+the ECO script wires 16 spare cells of clusters f03, f52 and f40 on the
+grade's release 1.2 layout and routes the 27 changed nets with every other
+wire held (`doc/spares_fast_eco.png`). No cell is added, removed, resized
+or moved. The masks M2 to M6 and V1 to V5 change; every base layer, V6
+and M7 equal release 1.2's (`make fast-eco-check-masks`). `signoff run
+signoff/sfd_fast_eco.toml --record` (run `feco1r`) ended `SIGNOFF PASS
+sfd_fast_eco: 29 passed`, with +50.39 ps setup at SS and +6.12 ps hold at
+FF, the new paths at +90.23 ps and +15.56 ps (record
+[runs/018-fast-metal-eco.rst](runs/018-fast-metal-eco.rst), excerpt
+[runs/excerpts/feco1r-sfd_fast_eco.txt](runs/excerpts/feco1r-sfd_fast_eco.txt)).
+The release run of all four levels follows in its own record.
 
 **Release 1.2 is signed off at commit a0e32e5.** It holds the two 1.06 GHz
 revisions of release 1.0, rebuilt byte for byte, and the 1.20 GHz grade
@@ -106,37 +125,38 @@ The limiting paths of each grade:
   +6.95 ps.
 
 The table gives the targets against runs `ms1` and `rel1` of release 1.0
-for the 1.06 GHz base, and against the sign-off run `fast4r` and the
+for the 1.06 GHz base, against the sign-off run `fast4r` and the
 project's own checks on the same layout (run `fast4`) for the 1.20 GHz
-grade.
+grade, and against the sign-off run `feco1r` and the own checks on its
+layout (run `feco1`) for the grade's metal-only change.
 
-| Item | Target | 1.06 GHz base | Run | 1.20 GHz grade | Run |
-|---|---|---|---|---|---|
-| Clock `clk_core` | 943 / 833 ps | 943 ps | ms1 | 833 ps | fast4r |
-| Setup slack at SS, func / shift | >= 0 | +35.00 / +706.7 ps | ms1 | +50.39 ps / +6188.1 ps | fast4r |
-| Hold slack at FF, func / shift | >= 0 | +7.36 / +7.36 ps | ms1 | +6.95 ps / +6.95 ps | fast4r |
-| `scan_en` in shift, setup / hold | >= 0 | held at 1, not timed | | +6188.07 / +29.47 ps | fast4, make fast-timing |
-| Tracker update loop alone | >= 0 | not reported | | +80.8 ps | fast4, flow report |
-| Flow's final timing against sign-off | | equal on the 5+5 worst ends | ms1, run 006 | equal worst setup and hold | fast4, make fast-timing |
-| Clock skew, clk_core / clk_pix | <= 80 ps | 40.6 / 16.0 ps | ms1, own check-skew | 44.7 / 13.3 ps | fast4, own check-skew |
-| Synthesized cells | about 50,000 | 44,407 | ms1 | 49,990 | fast4r |
-| Placed cells with scan, tree and repair | | 55,148 | ms1 | 60,168 | fast4r |
-| Spare cells with their ties | | none | | 1,524 in 59 full and 18 partial clusters, 172.6 um2 | fast4, own check-spares |
-| Hold buffers | | 7,360 | ms1 | 3,924 | fast4 |
-| Starting utilization | 52% (base) | 52.10% with scan | ms1, own check-floorplan | 54.95% with scan, in the base's core (56.70% placed, with the spares) | fast4, own check-floorplan |
-| Die, 2:1 | 34,100 to 35,400 / 34,721 um2 | 263.52 x 131.76 um | ms1 (goals) | the same, pins and straps equal to the base's | fast4r (goals), own check-floorplan |
-| Static IR drop, VDD / VSS | <= 3% | 1.14% / 1.59% | ms1 | 1.29% / 1.80% | fast4r |
-| Power at SS, workload | | 161.3 mW (139.1 mW memories) | ms1 | 186.1 mW (157.1 mW memories, 3.40 mW leakage) | fast4r |
-| Router and DRC violations | 0 | 0 / 0 | ms1 | 0 / 0 | fast4r |
-| LVS, equivalence, crossings, gate-level runs | pass | pass | ms1 | pass | fast4r |
-| Cycles per tile | <= 2048 | 2048 | ms1 | 2048 | fast4r |
-| Bench runs | all pass | 12 of 12 | ms1 | 12 of 12 at 0.833 ns | fast4r |
-| Line / branch coverage | >= 90% | 100% / 100% (433 of 433) | rel1 | 100% / 100% | fast4r |
-| Mutants caught, all / control | 85% / 70% | 100% / 90% | ms1 | 100% / 90% | fast4r |
-| SLVT share of logic cells | <= 25% | 6.87% | ms1, own check-vt | 0.68% | fast4, own check-vt |
-| Views against the layouts | 5 ps | within 1.0 ps, pins equal | ms1, own check-views | within 1.0 ps, pins equal to the DEF and the base | fast4, own check-views |
-| ECO cells added or moved | <= 2% | 0.47% (262 added, 0 moved) | ms1 (ECO), own check-eco | no ECO of the grade | |
-| ECO setup / hold slack | >= 0 | +14.93 / +7.43 ps | ms1 (ECO) | | |
+| Item | Target | 1.06 GHz base | Run | 1.20 GHz grade | Run | 1.20 GHz metal-only ECO | Run |
+|---|---|---|---|---|---|---|---|
+| Clock `clk_core` | 943 / 833 ps | 943 ps | ms1 | 833 ps | fast4r | 833 ps | feco1r |
+| Setup slack at SS, func / shift | >= 0 | +35.00 / +706.7 ps | ms1 | +50.39 ps / +6188.1 ps | fast4r | +50.39 / +6187.0 ps; new paths +90.23 ps | feco1r; fast-eco-timing |
+| Hold slack at FF, func / shift | >= 0 | +7.36 / +7.36 ps | ms1 | +6.95 ps / +6.95 ps | fast4r | +6.12 / +6.12 ps; new paths +15.56 ps | feco1r; fast-eco-timing |
+| `scan_en` in shift, setup / hold | >= 0 | held at 1, not timed | | +6188.07 / +29.47 ps | fast4, make fast-timing | +6187.00 / +28.64 ps | feco1, make fast-eco-timing |
+| Tracker update loop alone | >= 0 | not reported | | +80.8 ps | fast4, flow report | +80.8 ps | feco1, flow report |
+| Flow's final timing against sign-off | | equal on the 5+5 worst ends | ms1, run 006 | equal worst setup and hold | fast4, make fast-timing | equal worst setup and hold | feco1, make fast-eco-timing |
+| Clock skew, clk_core / clk_pix | <= 80 ps | 40.6 / 16.0 ps | ms1, own check-skew | 44.7 / 13.3 ps | fast4, own check-skew | 44.7 / 13.3 ps, tree unchanged | feco1, own check-skew |
+| Synthesized cells | about 50,000 | 44,407 | ms1 | 49,990 | fast4r | 49,915 (patched RTL, not laid out) | feco1r |
+| Placed cells with scan, tree and repair | | 55,148 | ms1 | 60,168 | fast4r | 60,168, none added or moved | feco1r (frozen) |
+| Spare cells with their ties | | none | | 1,524 in 59 full and 18 partial clusters, 172.6 um2 | fast4, own check-spares | 16 used in 3 clusters, the rest free | feco1 |
+| Hold buffers | | 7,360 | ms1 | 3,924 | fast4 | 3,924 | feco1 |
+| Starting utilization | 52% (base) | 52.10% with scan | ms1, own check-floorplan | 54.95% with scan, in the base's core (56.70% placed, with the spares) | fast4, own check-floorplan | the grade's | |
+| Die, 2:1 | 34,100 to 35,400 / 34,721 um2 | 263.52 x 131.76 um | ms1 (goals) | the same, pins and straps equal to the base's | fast4r (goals), own check-floorplan | the grade's, pins, pin order and outline unchanged | feco1r (frozen, goals) |
+| Static IR drop, VDD / VSS | <= 3% | 1.14% / 1.59% | ms1 | 1.29% / 1.80% | fast4r | 1.29% / 1.80% | feco1r |
+| Power at SS, workload | | 161.3 mW (139.1 mW memories) | ms1 | 186.1 mW (157.1 mW memories, 3.40 mW leakage) | fast4r | 186.1 mW (3.40 mW leakage) | feco1r |
+| Router and DRC violations | 0 | 0 / 0 | ms1 | 0 / 0 | fast4r | 0 / 0 | feco1r |
+| LVS, equivalence, crossings, gate-level runs | pass | pass | ms1 | pass | fast4r | pass | feco1r |
+| Cycles per tile | <= 2048 | 2048 | ms1 | 2048 | fast4r | 2048 | feco1r |
+| Bench runs | all pass | 12 of 12 | ms1 | 12 of 12 at 0.833 ns | fast4r | 12 of 12, patched bench | feco1r |
+| Line / branch coverage | >= 90% | 100% / 100% (433 of 433) | rel1 | 100% / 100% | fast4r | 100% / 100% | feco1r |
+| Mutants caught, all / control | 85% / 70% | 100% / 90% | ms1 | 100% / 90% | fast4r | 100% / 90% | feco1r |
+| SLVT share of logic cells | <= 25% | 6.87% | ms1, own check-vt | 0.68% | fast4, own check-vt | 0.68% | feco1, own check-vt |
+| Views against the layouts | 5 ps | within 1.0 ps, pins equal | ms1, own check-views | within 1.0 ps, pins equal to the DEF and the base | fast4, own check-views | within 0.4 ps, LEF equal to the grade's | feco1, own check-views-eco |
+| ECO cells added or moved | <= 2% | 0.47% (262 added, 0 moved) | ms1 (ECO), own check-eco | no ECO of the grade | | 0 added, 0 moved, 0 resized; 27 nets rerouted | feco1r (frozen) |
+| ECO setup / hold slack | >= 0 | +14.93 / +7.43 ps | ms1 (ECO) | | | +50.39 / +6.12 ps | feco1r |
 
 ## 2. Open items and known weaknesses
 
@@ -193,9 +213,20 @@ grade.
   placed cells and 1.6% of the cell area, against the 1% first planned.
   A spare at 20 um costs about 16 ps behind a 2x driver and up to 31 ps
   behind a 1x driver. Spares stand in the north strip, which keeps M4 and
-  M6 tracks for the capture bus move but no sites. No change has yet been
-  wired from them, so the metal-only path is shown only by the spare
-  check and sign-off on the unchanged layout.
+  M6 tracks for the capture bus move but no sites. Release 1.3 wired the
+  first change from three of them (16 cells); 74 clusters are untouched.
+- **Masks of the metal-only change.** Each changed net is routed whole
+  after its old wires are removed, so M4 to M6 and V3 to V5 change with
+  M2, M3, V1 and V2, although the new connections alone would fit on the
+  lower layers. Keeping the loaded nets' old wiring and routing only the
+  new branches was not tried. The router is limited to M2 to M6 there, so
+  V6 and M7 stay as released.
+- **Clamp flags in the bench.** The directed tiles reach every flag case,
+  but the two random runs happen to reach no clamp. The core reset case
+  asserts the reset at the last edge that still holds the status record
+  back; from the ports the bench cannot tell whether the record had already
+  entered the queue. The testbench's README describes the locked bench; the
+  patched bench's new cases are listed in run 018 and in the patch.
 - **The grade's SLVT.** SLVT is chosen by query on the paths with less than
   20 ps of setup slack, with a 20% ceiling in the flow; the repairs may
   size such a cell back to LVT. The grade's layout ended at 0.73%.
@@ -219,8 +250,8 @@ Verilator, and the sign-off command `signoff`, which judges the result.
 Only its `SIGNOFF PASS` signs a level off.
 
 | Command | Result |
-|---|---|
-| `make signoff` | every level from a clean build (the 1.06 GHz base and ECO, checked byte for byte against release 1.0, and the 1.20 GHz grade), their own checks, and the three sign-off runs (about two hours) |
+|---|---|---|---|
+| `make signoff` | every level from a clean build (the 1.06 GHz base and ECO, checked byte for byte against release 1.0, the 1.20 GHz grade, checked against release 1.2, and its metal-only change), their own checks, and the four sign-off runs (about two and a half hours) |
 | `make finish` | synthesis to GDS and `doc/layout.png` in `build/sfd/` (about 5 minutes on 8 threads) |
 | `make timing` | the final timing of each mode and corner, as sign-off times it |
 | `make eco check-eco` | the ECO revision in `build/eco/` and its own limits |
@@ -233,7 +264,12 @@ Only its `SIGNOFF PASS` signs a level off.
 | `make fast-TARGET` | `TARGET` for the 1.20 GHz grade, in `build/sfd_fast/` (`fast-finish`, `fast-timing`, `fast-views`, `fast-check-views`, `fast-check-floorplan`, `fast-checks`...) |
 | `signoff run signoff/sfd_fast.toml` | the whole sign-off of the 1.20 GHz grade |
 | `make fast-check-spares-placed`, `fast-check-spares`, `fast-check-spares-fails` | the grade's spare clusters on the placed DEF, on the final DEF against the placed one, and on a bad case |
-| `make check-frozen` | the rebuilt 1.06 GHz layouts against release 1.0's hashes |
+| `make check-frozen` | the rebuilt 1.06 GHz layouts against release 1.0's hashes, and the grade's against release 1.2's |
+| `make fast-eco` | the grade's metal-only change in `build/sfd_fast_eco/`: patched sources, spares wired, changed nets routed, GDS and `doc/spares_fast_eco.png` |
+| `make fast-eco-synth`, `fast-eco-timing`, `fast-eco-equiv` | the patched RTL synthesized for equivalence and gate simulation, the change's final timing with the worst path through each changed net, and the own equivalence run |
+| `make fast-eco-check-masks`, `fast-eco-check-masks-fails` | the changed GDS against release 1.2's, layer by layer, and the bad case |
+| `make fast-check-views-eco`, `fast-check-views-eco-fails` | the change's views against its layout and its abstract against the grade's, and the bad cases |
+| `signoff run signoff/sfd_fast_eco.toml` | the whole sign-off of the metal-only change |
 | `make timing-at-fast` | the base layout timed at 0.833 ns, with its failing ends by unit |
 | `scripts/excerpt.sh LOG RUN_DIR TEXT` | a short excerpt of a sign-off run, with its worst paths, for `runs/excerpts/` |
 
@@ -243,7 +279,8 @@ of them changes. `build/` may be a link to a folder elsewhere.
 `make signoff` prints one line a step with its verdict and ends with a
 summary line. It exits non-zero if any step fails or cannot run, and passes
 `SIGNOFF_FLAGS` (such as `--record` or `--release`) to every sign-off run;
-`FAST_SIGNOFF_FLAGS`, where set, replaces them for the 1.20 GHz grade, and
+`FAST_SIGNOFF_FLAGS`, where set, replaces them for the 1.20 GHz grade and
+its metal-only change, and
 the summary line names each level's flags. The design is signed off when
 one such run, from a clean checkout, passes.
 
@@ -255,4 +292,9 @@ sign-off command's lock, design, bench, coverage and mutants checks, the
 flow through placement with the floorplan check and its failing case, the
 equivalence of the placed netlist, and the early sign-off of the placed
 DEF, and ends with a line `N passed, M failed`. The grade's flow first
-builds the base to its abstract, whose outline and pins it takes.
+builds the base to its abstract, whose outline and pins it takes. For
+the grade's metal-only change it runs the same function checks on the
+patched sources and the early sign-off of the synthesized patch, since CI
+lays out no change. On the release 1.3 changes `.ci/run` ended `14
+passed, 0 failed` in about 18 minutes (run `ci13a`, on commit 7307b7c, before
+the documents).
