@@ -2,9 +2,9 @@
 .. 018-fast-metal-eco.rst : clamp flags wired from the grade's spares
 .. ==================================================================
 
-=======================================================
+========================================================
 Run 018: clamp flags as a metal-only change of the grade
-=======================================================
+========================================================
 
 The status record's bits 2:1 now carry the threshold step's clamp flags
 in the 1.20 GHz grade (specification, sections 5.1 and 16.9). The change
@@ -31,7 +31,27 @@ it with the spare flops in their place.
 The model and bench change (``eco/fast_clamp_bench.patch``) was written
 and committed before the RTL patch. Against the locked bench it adds 189
 lines and removes 7 in three files (model 20/4, bench package 23/1,
-bench 146/2), and keeps the twelve runs. On the unpatched RTL the
+bench 146/2), and keeps the twelve runs, as the following table gives.
+
+==========================  =========  ==============================================
+File                        Lines      Change against the locked file
+==========================  =========  ==============================================
+``model/sfd_model_pkg.sv``  +20 / -4   both flags from the step's conditions, in the
+                                       status word's bits 2:1
+``tb/sfd_tb_pkg.sv``        +23 / -1   flags compared in full; a flagged status record
+                                       that was dropped must be followed by one
+                                       without that flag and with the drop count
+``tb/sfd_tb.sv``            +146 / -2  directed tiles: ``limits`` rows 7 to 9 (each
+                                       flag, both boundaries, ``HIT_LOW`` above
+                                       ``HIT_HIGH``, a written threshold then clamped,
+                                       holding thresholds, back-to-back tiles, empty
+                                       periods), ``backpressure`` (flagged status
+                                       records dropped with the queue full),
+                                       ``core_reset`` part 4 (a core reset between
+                                       the step and the status record)
+==========================  =========  ==============================================
+
+The whole run took 14.1 s of Verilator time. On the unpatched RTL the
 ``limits``, ``backpressure`` and ``core_reset`` runs failed on the flag
 bits alone, for example:
 

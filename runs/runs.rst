@@ -72,6 +72,8 @@ rel12     017   ``make signoff``    +50.39   0        +6.95   0         0    10,
 ci12      017   ``.ci/run``         \-       \-       \-      \-        \-   \-        12 passed, 0 failed on commit a0e32e5
 feco1     018   metal-only ECO      +50.39   0        +6.12   0         0    10,665    clamp flags from 3 spare clusters, 27 nets, own checks pass
 feco1r    018   complete sign-off   +50.39   0        +6.12   0         0    10,665    SIGNOFF PASS sfd_fast_eco, 29 passed, record written
+rel13     019   ``make signoff``    +50.39   0        +6.12   0         0    10,665    release 1.3: 52 steps pass, four levels SIGNOFF PASS
+ci13b     019   ``.ci/run``         \-       \-       \-      \-        \-   \-        14 passed, 0 failed on commit 0285143
 ci13a     018   ``.ci/run``         \-       \-       \-      \-        \-   \-        14 passed, 0 failed on commit 7307b7c, before the documents
 ========  ====  ==================  =======  =======  ======  ========  ===  ========  ======================================================
 

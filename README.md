@@ -31,6 +31,17 @@ the step it runs, is listed in [tools/README.rst](tools/README.rst).
 
 ## 1. Status
 
+**Release 1.3 is signed off at commit 0285143.** It holds the two 1.06 GHz
+revisions of release 1.0 and the 1.20 GHz grade of release 1.2, each
+rebuilt byte for byte, and the grade's metal-only change. On that commit,
+in a fresh clone, `make signoff SIGNOFF_FLAGS=--release` (run `rel13`)
+passed all 52 steps in 2 h 59 min with `SIGNOFF PASS sfd: 29 passed`,
+`SIGNOFF PASS sfd_eco: 30 passed`, `SIGNOFF PASS sfd_fast: 29 passed` and
+`SIGNOFF PASS sfd_fast_eco: 29 passed`, every level with `--release`, and
+`.ci/run` with a bare environment and an empty home folder ended `14
+passed, 0 failed` (record [runs/019-release-1.3.rst](runs/019-release-1.3.rst),
+excerpts `runs/excerpts/rel13-*.txt`). `signoff/pending` is empty.
+
 **The grade's metal-only change of release 1.3 is signed off.** The
 status record's bits 2:1 now carry `clamp_max` and `clamp_min`
 (`doc/interface.rst`, section 3; specification sections 5.1 and 16.9).
@@ -45,9 +56,8 @@ sfd_fast_eco: 29 passed`, with +50.39 ps setup at SS and +6.12 ps hold at
 FF, the new paths at +90.23 ps and +15.56 ps (record
 [runs/018-fast-metal-eco.rst](runs/018-fast-metal-eco.rst), excerpt
 [runs/excerpts/feco1r-sfd_fast_eco.txt](runs/excerpts/feco1r-sfd_fast_eco.txt)).
-The release run of all four levels follows in its own record.
 
-**Release 1.2 is signed off at commit a0e32e5.** It holds the two 1.06 GHz
+**Release 1.2** was signed off at commit a0e32e5. It holds the two 1.06 GHz
 revisions of release 1.0, rebuilt byte for byte, and the 1.20 GHz grade
 with its spare clusters and timed scan enable. On that commit, in a fresh
 clone, `make signoff SIGNOFF_FLAGS=--release` (run `rel12`) passed all 41
