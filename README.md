@@ -37,7 +37,7 @@ rebuilt byte for byte, and the grade's metal-only change. On that commit,
 in a fresh clone, `make signoff SIGNOFF_FLAGS=--release` (run `rel13`)
 passed all 52 steps in 2 h 59 min with `SIGNOFF PASS sfd: 29 passed`,
 `SIGNOFF PASS sfd_eco: 30 passed`, `SIGNOFF PASS sfd_fast: 29 passed` and
-`SIGNOFF PASS sfd_fast_eco: 29 passed`, every level with `--release`, and
+`SIGNOFF PASS sfd_fast_eco: 30 passed`, every level with `--release`, and
 `.ci/run` with a bare environment and an empty home folder ended `14
 passed, 0 failed` (record [runs/019-release-1.3.rst](runs/019-release-1.3.rst),
 excerpts `runs/excerpts/rel13-*.txt`). `signoff/pending` is empty.
