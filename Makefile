@@ -321,6 +321,7 @@ signoff:
 # ------------------------------------------------------------------
 
 include checks.mk
+include power_checks.mk
 include eco.mk
 include fast_eco.mk
 include fast_eco_checks.mk
