@@ -17,7 +17,7 @@ equivalence = ( set -e; folder=$$(mkdir -p $(3) && realpath $(3)); rm -rf $$fold
                 for lib in $(EQUIV_LIBS); do name=$$(basename $$lib .gz); \
                   case $$lib in *.gz) zcat $$lib > $$folder/in/libs/$$name;; *) cp $$lib $$folder/in/libs/$$name;; esac; done; \
                 gatesyn ref --top $(TOP) $$(ls $$folder/in/libs/*.lib | sed 's/^/--lib /') --remove-port scan_out \
-                  --findings $$folder/in/findings.txt -o $$folder/in/ref.v $(RTL_FILES) > $$folder/ref.log 2>&1; \
+                  --findings $$folder/in/findings.txt $(addprefix -D ,$(RTL_DEFINES)) -o $$folder/in/ref.v $(RTL_FILES) > $$folder/ref.log 2>&1; \
                 python3 scripts/strip_port.py $(1) $$folder/in/net.v scan_out; \
                 cp -r $(2) $$folder/in/stages; \
                 libs=$$(cd $$folder && ls in/libs/*.lib | sed "s/.*/'&'/" | paste -sd, -); \

@@ -38,7 +38,7 @@ netlist_sim_run = $(1)/obj/V$(2) +verilator+rand+reset+2 +verilator+seed+1 $(3) 
 # Registers and memories start unknown. The kit's cell models lose their
 # timing checks, whose notifiers would otherwise turn zero-delay edges
 # into X.
-XPROP_SIM_FLAGS := --seed 1 --threads $(CHECK_THREADS) --timescale 1ns/1ps -nospecify
+XPROP_SIM_FLAGS = --seed 1 --threads $(CHECK_THREADS) --timescale 1ns/1ps -nospecify $(addprefix -D ,$(RTL_DEFINES))
 
 # $(call xprop_sim,TOP,FILES,LIBRARY_FILES,LOG)
 xprop_sim = poppy sim $(XPROP_SIM_FLAGS) --top $(1) $(2) $(addprefix -v ,$(3)) > $(4) 2>&1

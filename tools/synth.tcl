@@ -48,6 +48,12 @@ if {[info exists ::env(SFD_SYNTH_BARRED)] && $::env(SFD_SYNTH_BARRED) ne ""} {
 # Design
 # ------------------------------------------------------------------
 
+# Defines of the design description, such as a revision's variant
+if {[info exists ::env(SFD_RTL_DEFINES)]} {
+  foreach define $::env(SFD_RTL_DEFINES) {
+    read_rtl -define $define
+  }
+}
 read_rtl -top $top {*}$sources
 
 # Registers keep their names and polarity, so that the equivalence check
