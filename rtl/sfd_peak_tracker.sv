@@ -476,6 +476,10 @@ module sfd_peak_tracker #(
   for (genvar bank = 0; bank < 2; bank++) begin : g_average
     sfd_rf_128x64 u_memory (
       .clk     (clk),
+`ifdef SFD_GATED_WRAPPERS
+      .rst     (rst),
+      .test_en (test_en),
+`endif
       .rd_req  ((s1_update | reread) & (read_address[7] == 1'(bank))),
       .rd_addr (read_address[6:0]),
       .rd_data (average_data[bank]),
@@ -575,6 +579,10 @@ module sfd_peak_tracker #(
 
   sfd_sram_256x32 u_mask (
     .clk   (clk),
+`ifdef SFD_GATED_WRAPPERS
+    .rst     (rst),
+    .test_en (test_en),
+`endif
     .req   (mask_request),
     .we    (mask_we),
     .addr  (mask_address),

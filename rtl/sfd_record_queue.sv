@@ -85,6 +85,10 @@ module sfd_record_queue (
 
   sfd_rf_32x46 u_records (
     .clk     (clk),
+`ifdef SFD_GATED_WRAPPERS
+    .rst     (rst),
+    .test_en (test_en),
+`endif
     .rd_req  (fetch),
     .rd_addr (fetch_ptr[4:0]),
     .rd_data (fetch_data),

@@ -4,6 +4,10 @@
 
 module sfd_rf_32x46 (
   input  logic        clk,
+`ifdef SFD_GATED_WRAPPERS
+  input  logic        rst,
+  input  logic        test_en,
+`endif
   input  logic        rd_req,
   input  logic [4:0]  rd_addr,
   output logic [45:0] rd_data,
@@ -22,6 +26,39 @@ module sfd_rf_32x46 (
   logic [4:0]  wr_addr_q;
   logic [45:0] wr_data_q;
 
+`ifdef SFD_GATED_WRAPPERS
+  // The request flops stay on the free clock so that each returns to 0
+  // in the cycle after its request. The others load only with one.
+  logic rd_port_clk;
+  logic wr_port_clk;
+
+  sfd_clock_gate u_rd_port_gate (
+    .clk     (clk),
+    .en      (rd_req | rst),
+    .test_en (test_en),
+    .gclk    (rd_port_clk)
+  );
+
+  sfd_clock_gate u_wr_port_gate (
+    .clk     (clk),
+    .en      (wr_req | rst),
+    .test_en (test_en),
+    .gclk    (wr_port_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    rd_req_q <= rd_req;
+    wr_req_q <= wr_req;
+  end
+
+  always_ff @(posedge rd_port_clk)
+    rd_addr_q <= rd_addr;
+
+  always_ff @(posedge wr_port_clk) begin
+    wr_addr_q <= wr_addr;
+    wr_data_q <= wr_data;
+  end
+`else
   always_ff @(posedge clk) begin
     rd_req_q  <= rd_req;
     rd_addr_q <= rd_addr;
@@ -29,6 +66,7 @@ module sfd_rf_32x46 (
     wr_addr_q <= wr_addr;
     wr_data_q <= wr_data;
   end
+`endif
 
   // ----------------------------------------------------------------
   // Macro
@@ -57,11 +95,28 @@ module sfd_rf_32x46 (
   logic        read_q;
   logic [45:0] rd_data_q;
 
+`ifdef SFD_GATED_WRAPPERS
+  logic data_clk;
+
+  sfd_clock_gate u_data_gate (
+    .clk     (clk),
+    .en      (read_q | rst),
+    .test_en (test_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge clk)
+    read_q <= rd_req_q;
+
+  always_ff @(posedge data_clk)
+    rd_data_q <= macro_rdata;
+`else
   always_ff @(posedge clk) begin
     read_q <= rd_req_q;
     if (read_q)
       rd_data_q <= macro_rdata;
   end
+`endif
 
   assign rd_data = rd_data_q;
 

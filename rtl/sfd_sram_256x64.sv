@@ -4,6 +4,10 @@
 
 module sfd_sram_256x64 (
   input  logic        clk,
+`ifdef SFD_GATED_WRAPPERS
+  input  logic        rst,
+  input  logic        test_en,
+`endif
   input  logic        req,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -20,12 +24,34 @@ module sfd_sram_256x64 (
   logic [7:0]  addr_q;
   logic [63:0] wdata_q;
 
+`ifdef SFD_GATED_WRAPPERS
+  // The request flop stays on the free clock so that it returns to 0 in
+  // the cycle after a request. The others load only with a request.
+  logic port_clk;
+
+  sfd_clock_gate u_port_gate (
+    .clk     (clk),
+    .en      (req | rst),
+    .test_en (test_en),
+    .gclk    (port_clk)
+  );
+
+  always_ff @(posedge clk)
+    req_q <= req;
+
+  always_ff @(posedge port_clk) begin
+    we_q    <= we;
+    addr_q  <= addr;
+    wdata_q <= wdata;
+  end
+`else
   always_ff @(posedge clk) begin
     req_q   <= req;
     we_q    <= we;
     addr_q  <= addr;
     wdata_q <= wdata;
   end
+`endif
 
   // ----------------------------------------------------------------
   // Macro
@@ -51,11 +77,28 @@ module sfd_sram_256x64 (
   logic        read_q;
   logic [63:0] rdata_q;
 
+`ifdef SFD_GATED_WRAPPERS
+  logic data_clk;
+
+  sfd_clock_gate u_data_gate (
+    .clk     (clk),
+    .en      (read_q | rst),
+    .test_en (test_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge clk)
+    read_q <= req_q & ~we_q;
+
+  always_ff @(posedge data_clk)
+    rdata_q <= macro_rdata;
+`else
   always_ff @(posedge clk) begin
     read_q <= req_q & ~we_q;
     if (read_q)
       rdata_q <= macro_rdata;
   end
+`endif
 
   assign rdata = rdata_q;
 

@@ -121,6 +121,10 @@ module sfd_strip_buffer (
 
     sfd_sram_256x64 u_sram (
       .clk   (clk),
+`ifdef SFD_GATED_WRAPPERS
+      .rst     (rst),
+      .test_en (test_en),
+`endif
       .req   (bank_req[bank]),
       .we    (~strip_rd_req),
       .addr  (bank_addr),

@@ -148,6 +148,10 @@ module sfd_transpose #(
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     sfd_rf_128x64 u_rf (
       .clk     (clk),
+`ifdef SFD_GATED_WRAPPERS
+      .rst     (rst),
+      .test_en (test_en),
+`endif
       .rd_req  (rd_req_q & (rd_place[9:8] == 2'(bank))),
       .rd_addr (rd_place[7:1]),
       .rd_data (bank_data[bank]),
