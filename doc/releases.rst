@@ -1,0 +1,152 @@
+.. ==================================================================
+.. releases.rst : released revisions of the SFD channel
+.. ==================================================================
+
+=====================================
+JIRD-SFD releases
+=====================================
+
+1. Releases
+===========
+
+This document lists the releases of the JIRD-SFD channel. A release is one
+commit, named by its tag, on which ``make signoff SIGNOFF_FLAGS=--release``
+and ``.ci/run`` both passed in a fresh clone. Tags ``v1.0`` to ``v1.3``
+name the release commits, and each release stays buildable from its tag.
+Every later release rebuilds the 1.06 GHz base and ECO layouts of release
+1.0 byte for byte.
+
+The releases are listed below with their levels, runs and records.
+
+=======  ====  =======  ====================================  ========  =====  ==============================
+Release  Tag   Commit   Levels                                Sign-off  CI     Record
+=======  ====  =======  ====================================  ========  =====  ==============================
+1.0      v1.0  551579e  sfd, sfd_eco                          rel1      ci     ``runs/009-release-1.0.rst``
+1.1      v1.1  9cb29b8  sfd, sfd_eco, sfd_fast                rel11     ci11   ``runs/015-release-1.1.rst``
+1.2      v1.2  a0e32e5  sfd, sfd_eco, sfd_fast                rel12     ci12   ``runs/017-release-1.2.rst``
+1.3      v1.3  0285143  sfd, sfd_eco, sfd_fast, sfd_fast_eco  rel13     ci13b  ``runs/019-release-1.3.rst``
+=======  ====  =======  ====================================  ========  =====  ==============================
+
+2. Release 1.0
+==============
+
+Release 1.0 holds the two 1.06 GHz revisions, the base ``sfd`` and its ECO
+revision ``sfd_eco``, at commit 551579e. In a fresh clone,
+``make signoff SIGNOFF_FLAGS=--release`` (run ``rel1``) passed all 20 steps
+and ended ``SIGNOFF PASS sfd: 29 passed`` and
+``SIGNOFF PASS sfd_eco: 30 passed``, and ``.ci/run`` (run ``ci``) ended
+``5 passed, 0 failed``. The record is ``runs/009-release-1.0.rst``.
+
+3. Release 1.1
+==============
+
+Release 1.1 adds the 1.20 GHz grade ``sfd_fast`` to the two revisions of
+release 1.0, which it rebuilds byte for byte, at commit 9cb29b8. In a fresh
+clone, ``make signoff SIGNOFF_FLAGS=--release`` (run ``rel11``) passed all
+38 steps in 1 h 43 min with ``SIGNOFF PASS sfd: 29 passed``,
+``SIGNOFF PASS sfd_eco: 30 passed`` and ``SIGNOFF PASS sfd_fast: 29 passed``,
+every level with ``--release``. ``.ci/run`` (run ``ci11``), with a bare
+environment and an empty home folder, ended ``10 passed, 0 failed``.
+``signoff/pending`` was empty. The record is ``runs/015-release-1.1.rst``,
+with the excerpts ``runs/excerpts/rel11-*.txt``.
+
+The grade's layout in this release is that of run ``fast2``, on which
+``signoff run signoff/sfd_fast.toml --record`` ended
+``SIGNOFF PASS sfd_fast: 28 passed`` (record ``runs/014-fast-signoff.rst``,
+excerpt ``runs/excerpts/fast2-sfd_fast.txt``). It lies in the base's die,
+with every signal pin and supply strap where the base has them. The base
+and ECO revisions rebuilt by the same commit's flow equal release 1.0's
+byte for byte (``make check-frozen``). ``signoff run signoff/sfd.toml`` on
+the rebuilt base (run ``sfd-r11``) ended ``SIGNOFF PASS sfd: 29 passed``,
+and on the ECO revision (run ``eco-r11``)
+``SIGNOFF PASS sfd_eco: 30 passed``, each with every recorded figure within
+2% of release 1.0's (excerpts ``runs/excerpts/sfd-r11.txt`` and
+``runs/excerpts/eco-r11.txt``).
+
+The grade was reached in four steps. Run 010 timed the release 1.0 layout
+at 0.833 ns and found 498 failing ends, the worst at -75.0 ps in the
+twiddle products. Mapping for 833 ps alone closed it (run 011). SLVT chosen
+by query and scan chains ordered by clock net then took the SLVT share from
+13% to 4.6% and the hold buffers from 8,726 to 4,116 (run 012). The RTL
+derivatives raised the failing units by 10 to 39 ps each, to +60.8 ps for
+the whole design in run ``fast1`` (run 013). The grade's layout of this
+release is superseded by that of release 1.2.
+
+4. Release 1.2
+==============
+
+Release 1.2 holds the two revisions of release 1.0, rebuilt byte for byte,
+and the 1.20 GHz grade with its spare clusters and timed scan enable, at
+commit a0e32e5. In a fresh clone, ``make signoff SIGNOFF_FLAGS=--release``
+(run ``rel12``) passed all 41 steps in 1 h 41 min with
+``SIGNOFF PASS sfd: 29 passed``, ``SIGNOFF PASS sfd_eco: 30 passed`` and
+``SIGNOFF PASS sfd_fast: 29 passed``, every level with ``--release``.
+``.ci/run`` (run ``ci12``), with a bare environment and an empty home
+folder, ended ``12 passed, 0 failed``. ``signoff/pending`` was empty. The
+record is ``runs/017-release-1.2.rst``, with the excerpts
+``runs/excerpts/rel12-*.txt``.
+
+The grade's layout (run ``fast4``, ``doc/layout_fast.png``) holds 59 full
+and 18 partial spare clusters for later metal-only changes. Their 1,524
+cells are placed FIRM, so that every row point lies within 20 um of wire of
+a full cluster, or of a partial one in a memory pin channel
+(``doc/spares_fast.png``, specification section 16.7). The shift mode times
+``scan_en`` under one test clock, at +6188.07 ps setup at SS and +29.47 ps
+hold at FF (``make fast-timing``), and the paths between the domains get a
+second hold repair on the shift constraints.
+``signoff run signoff/sfd_fast.toml --record`` on this layout (run
+``fast4r``) ended ``SIGNOFF PASS sfd_fast`` with +50.39 ps setup and
++6.95 ps hold (record ``runs/016-fast-spares.rst``, excerpt
+``runs/excerpts/fast4r-sfd_fast.txt``).
+
+5. Release 1.3
+==============
+
+Release 1.3 holds the two revisions of release 1.0 and the grade of release
+1.2, each rebuilt byte for byte, and the grade's metal-only change
+``sfd_fast_eco``, at commit 0285143. In a fresh clone,
+``make signoff SIGNOFF_FLAGS=--release`` (run ``rel13``) passed all 52
+steps in 2 h 59 min with ``SIGNOFF PASS sfd: 29 passed``,
+``SIGNOFF PASS sfd_eco: 30 passed``, ``SIGNOFF PASS sfd_fast: 29 passed``
+and ``SIGNOFF PASS sfd_fast_eco: 30 passed``, every level with
+``--release``. ``.ci/run`` (run ``ci13b``), with a bare environment and an
+empty home folder, ended ``14 passed, 0 failed``. ``signoff/pending`` was
+empty. The record is ``runs/019-release-1.3.rst``, with the excerpts
+``runs/excerpts/rel13-*.txt``.
+
+The change puts the threshold step's clamp flags, ``clamp_max`` and
+``clamp_min``, into bits 2:1 of the status record (interface specification,
+section 3, and specification, sections 5.1 and 16.9). Its RTL, model and
+bench changes are patches in ``eco/``, applied to a copy. The ECO script
+wires 16 spare cells of clusters f03, f52 and f40 on the grade's release
+1.2 layout and routes the 27 changed nets with every other wire held
+(``doc/spares_fast_eco.png``). No cell is added, removed, resized or moved.
+The masks M2 to M6 and V1 to V5 change, while every base layer, V6 and M7
+equal release 1.2's (``make fast-eco-check-masks``).
+``signoff run signoff/sfd_fast_eco.toml --record`` (run ``feco1r``) ended
+``SIGNOFF PASS sfd_fast_eco: 29 passed`` with +50.39 ps setup at SS and
++6.12 ps hold at FF, and +90.23 ps and +15.56 ps on the new paths (record
+``runs/018-fast-metal-eco.rst``, excerpt
+``runs/excerpts/feco1r-sfd_fast_eco.txt``).
+
+6. Limiting paths
+=================
+
+The worst setup path of each layout that release 1.3 holds from the earlier
+releases is given below with its depth in cells, from the sign-off excerpt
+of the named run.
+
+=========  ===============================================================  ========  =========  ========
+Level      Path                                                             Depth     Slack      Run
+=========  ===============================================================  ========  =========  ========
+sfd        column engine's twiddle products                                 about 20  +35.0 ps   rel1
+           (``u_column.u_fft.u_twiddle.re_product_2``)
+sfd_eco    ``defect_ready`` into the record queue's clock gates and         9 and 10  +14.9 ps   rel1 eco
+           occupancy count, under the 470 ps budget
+sfd_fast   row core's twiddle factor read                                   19        +50.39 ps  fast4r
+           (``u_row.u_fft.u_twiddle.sine_0`` to ``factor_re_1``)
+=========  ===============================================================  ========  =========  ========
+
+In the grade the column core's first butterfly stages follow at +59.8 ps.
+The grade's hold is limited by the capture inputs into
+``u_capture.stage1_data``, at +6.95 ps.

@@ -10,135 +10,34 @@ pattern in the Fourier domain with a learned notch mask, transforms the rest
 back, and clusters what stands above the threshold into defect records. The
 block is built flat in ASAP7 for 1.06 GHz at SS (0.63 V, 100 C), with about
 44,000 logic cells and 20 memories, and takes one top-level ECO that moves the
-north capture span. A 1.20 GHz speed grade of the base, `sfd_fast`, has the
-same function, outline and pins, with its own RTL derivatives and layout.
-From release 1.2 the grade's layout holds 77 clusters of spare cells for
-later metal-only changes, and its shift mode times `scan_en`. Release 1.3
-takes the first such change: the status record carries the threshold
-step's clamp flags, wired from three spare clusters on the metal and via
-masks alone (level `sfd_fast_eco`).
+north capture span. A 1.20 GHz speed grade, `sfd_fast`, has the same function,
+outline and pins with its own RTL derivatives and layout. Since release 1.2
+the grade's layout holds 77 clusters of spare cells and its shift mode times
+`scan_en`. Release 1.3 added the grade's first metal-only change (level
+`sfd_fast_eco`), which wires the threshold step's clamp flags into the status
+record from three spare clusters. A 1.06 GHz tapeout revision with gated
+memory wrappers, spare cells, a timed scan enable and recovered power is being
+prepared as release 1.4.
 
 ![Layout of the routed base revision](doc/layout.png)
 
-The documents are in `doc/`: the specification (`specification.rst`, whose
-section 16 covers the 1.20 GHz grade), the interface and register map
-(`interface.rst`), the integration notes (`integration.rst`) and the review
-cases with their tests (`design_review.rst`). The reference model is in
+The documents in `doc/` are the specification (the 1.20 GHz grade in section
+16), the interface and register map, the integration notes, the review cases
+with their tests and the list of releases. The reference model is in
 `model/`, the RTL in `rtl/` (the grade's derivatives in `rtl/fast/`), the
 testbench in `tb/`, the constraints in `constraints/` and the layout scripts
-in `flow/` and `eco/`. Every tool that the flow calls, with its version and
-the step it runs, is listed in [tools/README.rst](tools/README.rst).
+in `flow/` and `eco/`. Every tool that the flow calls is listed, with its
+version and the step it runs, in [tools/README.rst](tools/README.rst).
 
 ## 1. Status
 
-**Release 1.3 is signed off at commit 0285143.** It holds the two 1.06 GHz
-revisions of release 1.0 and the 1.20 GHz grade of release 1.2, each
-rebuilt byte for byte, and the grade's metal-only change. On that commit,
-in a fresh clone, `make signoff SIGNOFF_FLAGS=--release` (run `rel13`)
-passed all 52 steps in 2 h 59 min with `SIGNOFF PASS sfd: 29 passed`,
-`SIGNOFF PASS sfd_eco: 30 passed`, `SIGNOFF PASS sfd_fast: 29 passed` and
-`SIGNOFF PASS sfd_fast_eco: 30 passed`, every level with `--release`, and
-`.ci/run` with a bare environment and an empty home folder ended `14
-passed, 0 failed` (record [runs/019-release-1.3.rst](runs/019-release-1.3.rst),
-excerpts `runs/excerpts/rel13-*.txt`). `signoff/pending` is empty.
+<!-- release 1.4 status -->
 
-**The grade's metal-only change of release 1.3 is signed off.** The
-status record's bits 2:1 now carry `clamp_max` and `clamp_min`
-(`doc/interface.rst`, section 3; specification sections 5.1 and 16.9).
-The RTL, model and bench changes are patches in `eco/`, applied to a copy;
-the ECO script wires 16 spare cells of clusters f03, f52 and f40 on the
-grade's release 1.2 layout and routes the 27 changed nets with every other
-wire held (`doc/spares_fast_eco.png`). No cell is added, removed, resized
-or moved. The masks M2 to M6 and V1 to V5 change; every base layer, V6
-and M7 equal release 1.2's (`make fast-eco-check-masks`). `signoff run
-signoff/sfd_fast_eco.toml --record` (run `feco1r`) ended `SIGNOFF PASS
-sfd_fast_eco: 29 passed`, with +50.39 ps setup at SS and +6.12 ps hold at
-FF, the new paths at +90.23 ps and +15.56 ps (record
-[runs/018-fast-metal-eco.rst](runs/018-fast-metal-eco.rst), excerpt
-[runs/excerpts/feco1r-sfd_fast_eco.txt](runs/excerpts/feco1r-sfd_fast_eco.txt)).
-
-**Release 1.2** was signed off at commit a0e32e5. It holds the two 1.06 GHz
-revisions of release 1.0, rebuilt byte for byte, and the 1.20 GHz grade
-with its spare clusters and timed scan enable. On that commit, in a fresh
-clone, `make signoff SIGNOFF_FLAGS=--release` (run `rel12`) passed all 41
-steps in 1 h 41 min with `SIGNOFF PASS sfd: 29 passed`, `SIGNOFF PASS
-sfd_eco: 30 passed` and `SIGNOFF PASS sfd_fast: 29 passed`, every level
-with `--release`, and `.ci/run` with a bare environment and an empty home
-folder ended `12 passed, 0 failed` (record
-[runs/017-release-1.2.rst](runs/017-release-1.2.rst), excerpts
-`runs/excerpts/rel12-*.txt`). `signoff/pending` is empty.
-
-**The 1.20 GHz grade of release 1.2 is signed off.** Its layout (run
-`fast4`, `doc/layout_fast.png`) holds 59 full and 18 partial spare
-clusters, 1,524 cells placed FIRM so that every row point lies within
-20 um of wire of a full cluster, or of a partial one in a memory pin
-channel (`doc/spares_fast.png`, specification section 16.7). Its shift
-mode times `scan_en` under one test clock, at +6188.07 ps setup at SS
-and +29.47 ps hold at FF (`make fast-timing`), and the paths between the
-domains get a second hold repair on the shift constraints. `signoff run
-signoff/sfd_fast.toml --record` on it (run `fast4r`) ended `SIGNOFF PASS
-sfd_fast` with +50.39 ps setup and +6.95 ps hold (record
-[runs/016-fast-spares.rst](runs/016-fast-spares.rst), excerpt
-[runs/excerpts/fast4r-sfd_fast.txt](runs/excerpts/fast4r-sfd_fast.txt)).
-The base and ECO layouts of release 1.0 rebuild byte for byte with the
-same flow. Release 1.1's grade layout is superseded; tag `v1.1` stays
-buildable.
-
-**Release 1.1** was signed off at commit 9cb29b8. It holds the two 1.06 GHz
-revisions of release 1.0, rebuilt byte for byte, and the 1.20 GHz grade.
-On that commit, in a fresh clone, `make signoff SIGNOFF_FLAGS=--release`
-(run `rel11`) passed all 38 steps in 1 h 43 min with `SIGNOFF PASS sfd: 29
-passed`, `SIGNOFF PASS sfd_eco: 30 passed` and `SIGNOFF PASS sfd_fast: 29
-passed`, every level with `--release`, and `.ci/run` with a bare
-environment and an empty home folder ended `10 passed, 0 failed` (record
-[runs/015-release-1.1.rst](runs/015-release-1.1.rst), excerpts
-`runs/excerpts/rel11-*.txt`). `signoff/pending` is empty.
-
-**Release 1.0** of the two 1.06 GHz revisions is signed off at commit
-551579e: in a fresh clone, `make signoff SIGNOFF_FLAGS=--release` (run
-`rel1`) ended `SIGNOFF PASS sfd: 29 passed` and `SIGNOFF PASS sfd_eco: 30
-passed`, and `.ci/run` ended `5 passed, 0 failed` (record
-[runs/009-release-1.0.rst](runs/009-release-1.0.rst)).
-
-**Release 1.1's grade.** `signoff run signoff/sfd_fast.toml
---record` on the layout of run `fast2` ended `SIGNOFF PASS sfd_fast: 28 passed` (record
-[runs/014-fast-signoff.rst](runs/014-fast-signoff.rst), excerpt
-[runs/excerpts/fast2-sfd_fast.txt](runs/excerpts/fast2-sfd_fast.txt)). Its
-layout (`doc/layout_fast.png`) lies in the base's die with every signal pin
-and supply strap where the base has them. The base and ECO revisions of
-release 1.0 rebuild byte for byte (`make check-frozen`), and
-`signoff run signoff/sfd.toml` on the base rebuilt by this commit's flow
-(run `sfd-r11`) ended `SIGNOFF PASS sfd: 29 passed`, and on the ECO
-revision (run `eco-r11`) `SIGNOFF PASS sfd_eco: 30 passed`, each with every
-recorded figure within 2% of release 1.0's (excerpts
-[runs/excerpts/sfd-r11.txt](runs/excerpts/sfd-r11.txt) and
-[runs/excerpts/eco-r11.txt](runs/excerpts/eco-r11.txt)).
-
-Run 010 timed the release 1.0 layout at 0.833 ns: 498 ends failed, worst
--75.0 ps in the twiddle products ([runs/010-fast-baseline.rst](runs/010-fast-baseline.rst)).
-Mapping for 833 ps alone closed it (run 011), SLVT chosen by query and scan
-chains ordered by clock net took the SLVT share from 13% to 4.6% and the
-hold buffers from 8,726 to 4,116 (run 012), and the RTL derivatives raised
-the failing units by 10 to 39 ps each, to +60.8 ps for the whole design
-in run `fast1` (run 013).
-
-The limiting paths of each grade:
-
-- 1.06 GHz base: the column engine's twiddle products
-  (`u_column.u_fft.u_twiddle.re_product_2`, about 20 cells deep), +35.0 ps.
-- 1.06 GHz ECO: `defect_ready` into the record queue's clock gates and
-  occupancy count, 9 and 10 cells deep under the 470 ps budget, +14.9 ps.
-- 1.20 GHz grade: the row core's twiddle factor read
-  (`u_row.u_fft.u_twiddle.sine_0` to `factor_re_1`, 19 cells deep),
-  +50.39 ps, ahead of the column core's first butterfly stages (+59.8 ps).
-  Hold is limited by the capture inputs into `u_capture.stage1_data`,
-  +6.95 ps.
-
-The table gives the targets against runs `ms1` and `rel1` of release 1.0
-for the 1.06 GHz base, against the sign-off run `fast4r` and the
-project's own checks on the same layout (run `fast4`) for the 1.20 GHz
-grade, and against the sign-off run `feco1r` and the own checks on its
-layout (run `feco1`) for the grade's metal-only change.
+The targets are compared below with the levels of release 1.3. The 1.06 GHz
+base is measured by runs `ms1` and `rel1` of release 1.0, the 1.20 GHz grade
+by the sign-off run `fast4r` and the project's own checks on the same layout
+(run `fast4`), and the grade's metal-only change by the sign-off run `feco1r`
+and the own checks on its layout (run `feco1`).
 
 | Item | Target | 1.06 GHz base | Run | 1.20 GHz grade | Run | 1.20 GHz metal-only ECO | Run |
 |---|---|---|---|---|---|---|---|
@@ -168,30 +67,41 @@ layout (run `feco1`) for the grade's metal-only change.
 | ECO cells added or moved | <= 2% | 0.47% (262 added, 0 moved) | ms1 (ECO), own check-eco | no ECO of the grade | | 0 added, 0 moved, 0 resized; 27 nets rerouted | feco1r (frozen) |
 | ECO setup / hold slack | >= 0 | +14.93 / +7.43 ps | ms1 (ECO) | | | +50.39 / +6.12 ps | feco1r |
 
+**Release 1.3 is signed off at commit 0285143.** In a fresh clone of that
+commit, `make signoff SIGNOFF_FLAGS=--release` (run `rel13`) passed all 52
+steps with `SIGNOFF PASS sfd: 29 passed`, `SIGNOFF PASS sfd_eco: 30 passed`,
+`SIGNOFF PASS sfd_fast: 29 passed` and
+`SIGNOFF PASS sfd_fast_eco: 30 passed`, and `.ci/run` (run `ci13b`) ended
+`14 passed, 0 failed` (record
+[runs/019-release-1.3.rst](runs/019-release-1.3.rst)). `signoff/pending` was
+empty on that commit.
+
+Releases 1.0 to 1.3, with their commits, runs and records, are listed in
+[doc/releases.rst](doc/releases.rst).
+
 ## 2. Open items and known weaknesses
 
-- **Surviving mutants.** Two control mutants survive. Both change only
-  state inside the design, and the bench may not look inside it (the design
-  check fails any hierarchical reference or bind in the bench), so no bench
-  run can catch them. Mutant 95 inverts `g2_req` in the tracker's
-  second-request compare (`sfd_peak_tracker.sv:536`). The second bin of each
-  conjugate pair then reads its mask word again instead of sharing the first
-  read. The word is the same and no write comes between the two reads,
-  because every mask rewrite starts at a fixed point of the tile period and
-  ends within 20 cycles, in cycles without gain requests. Bench runs of an
-  instrumented copy of the tracker with this mutant saw no mask write in a
-  request cycle and no change at the outputs. This is not proved. Mutant 106
-  holds `accept` at 1 in the header load of queue slot 25
-  (`sfd_record_queue.sv:107`), so the slot's header follows the push inputs
-  while the write pointer waits there. A k-induction proof of an annotated
-  copy of the queue alone, for any inputs after a reset with `scan_en` low,
-  showed that the slot is then free or its record already in the output
-  register, so the changed header never reaches `defect_data`. That proof was
-  run outside the repository and is not kept or rerun here. The 1.20 GHz
-  grade's draw has the same two survivors, 94 (`g2_req`,
-  `rtl/fast/sfd_peak_tracker.sv:623`) and 104 (`accept`,
-  `rtl/fast/sfd_record_queue.sv:121`), in logic that its derivatives did
-  not change. The grade's tracker unit bench
+- **Surviving mutants.** Two control mutants survive. Both change only state
+  inside the design, which the bench may not look at (the design check fails
+  any hierarchical reference or bind in the bench), so no bench run can catch
+  them. Mutant 95 inverts `g2_req` in the tracker's second-request compare
+  (`sfd_peak_tracker.sv:536`), so the second bin of each conjugate pair reads
+  its mask word again instead of sharing the first read. The word is the same
+  and no write comes between the two reads, because every mask rewrite starts
+  at a fixed point of the tile period and ends within 20 cycles, in cycles
+  without gain requests. Bench runs of an instrumented copy of the tracker
+  with this mutant saw no mask write in a request cycle and no change at the
+  outputs, but this is not proved. Mutant 106 holds `accept` at 1 in the
+  header load of queue slot 25 (`sfd_record_queue.sv:107`), so the slot's
+  header follows the push inputs while the write pointer waits there. A
+  k-induction proof of an annotated copy of the queue alone, for any inputs
+  after a reset with `scan_en` low, showed that the slot is then free or its
+  record already in the output register, so the changed header never reaches
+  `defect_data`. That proof was run outside the repository and is not kept or
+  rerun here. The 1.20 GHz grade's draw has the same two survivors, 94
+  (`g2_req`, `rtl/fast/sfd_peak_tracker.sv:623`) and 104 (`accept`,
+  `rtl/fast/sfd_record_queue.sv:121`), in logic that its derivatives did not
+  change. The grade's tracker unit bench
   (`tests/unit/sfd_fast_peak_tracker_tb.sv`, which may look inside the
   tracker) fails on mutant 94, but the sign-off counts only the top-level
   bench.
@@ -201,66 +111,68 @@ layout (run `feco1`) for the grade's metal-only change.
   reference does not share, and they pass 64 random runs of 20,000 cycles
   (run 007). In the 1.20 GHz grade, whose products are summed from nibble
   partial products, 10 of 55,293 points rest on random runs (the mask
-  multiply's `masked_re_q` and `masked_im_q` bits). The project's own
-  proof of the synthesized and placed netlists against the RTL passes from
-  reset with every output and memory pin compared, but does not pair
-  registers. All checks compare with `scan_en` at 0, and not the scan
-  outputs.
+  multiply's `masked_re_q` and `masked_im_q` bits). The project's own proof
+  of the synthesized and placed netlists against the RTL passes from reset
+  with every output and memory pin compared, but pairs no registers. All
+  checks compare with `scan_en` at 0 and leave out the scan outputs.
 - **Output slack for a top.** The flat timing credits the clock path that an
   output's register shares with the budgets' reference register inside the
-  block. A top gets no such credit. On the capture outputs it reaches
-  19.8 ps at SS in the ECO revision (`doc/integration.rst`, section 3.1).
-- **Hold margin.** Hold slack at FF is +7.36 ps in the base, +7.43 ps in
-  the ECO and +6.95 ps in the 1.20 GHz grade. A top that times the block
-  flat may see a few picoseconds less.
-- **The scan enable in shift.** The 1.20 GHz grade's shift mode times
-  `scan_en` under one test clock, as the flow-only exception of
-  `constraints/func_fast.sdc` assumes. The 1.06 GHz base and ECO keep
-  their released constraints, which hold `scan_en` at 1 in shift, so in
-  those revisions its transition is still timed by no sign-off mode.
+  block, and a top gets no such credit. On the capture outputs it reaches
+  19.8 ps at SS in the ECO revision (integration notes, section 3.1).
+- **Hold margin.** Hold slack at FF is +7.36 ps in the base, +7.43 ps in the
+  ECO, +6.95 ps in the 1.20 GHz grade and +6.12 ps in its metal-only change.
+  A top that times the block flat may see a few picoseconds less.
+- **The scan enable in shift.** The 1.06 GHz base and ECO keep their released
+  shift constraints, which hold `scan_en` at 1, so its transition is timed in
+  no sign-off mode there. Only the 1.20 GHz grade times it, under one test
+  clock, as the flow's own exception in `constraints/func_fast.sdc` assumes
+  (specification section 16.6).
 - **Spare cells.** The 20 um rule over rows that the memories cut into
   channels and strips takes 59 full and 18 partial clusters, 2.5% of the
-  placed cells and 1.6% of the cell area, against the 1% first planned.
-  A spare at 20 um costs about 16 ps behind a 2x driver and up to 31 ps
-  behind a 1x driver. Spares stand in the north strip, which keeps M4 and
-  M6 tracks for the capture bus move but no sites. Release 1.3 wired the
-  first change from three of them (16 cells); 74 clusters are untouched.
-- **Masks of the metal-only change.** Each changed net is routed whole
-  after its old wires are removed, so M4 to M6 and V3 to V5 change with
-  M2, M3, V1 and V2, although the new connections alone would fit on the
-  lower layers. Keeping the loaded nets' old wiring and routing only the
-  new branches was not tried. The router is limited to M2 to M6 there, so
-  V6 and M7 stay as released.
-- **Clamp flags in the bench.** The directed tiles reach every flag case,
-  but the two random runs happen to reach no clamp. The core reset case
-  asserts the reset at the last edge that still holds the status record
-  back; from the ports the bench cannot tell whether the record had already
-  entered the queue. The testbench's README describes the locked bench; the
-  patched bench's new cases are listed in run 018 and in the patch.
-- **The grade's SLVT.** SLVT is chosen by query on the paths with less than
-  20 ps of setup slack, with a 20% ceiling in the flow; the repairs may
-  size such a cell back to LVT. The grade's layout ended at 0.73%.
+  placed cells and 1.6% of the cell area, against the 1% first planned. A
+  spare at 20 um costs about 16 ps behind a 2x driver and up to 31 ps behind
+  a 1x driver. Spares stand in the north strip, which keeps M4 and M6 tracks
+  for the capture bus move but no sites (specification section 16.7).
+  Release 1.3 wired the first change from three clusters (16 cells), and 74
+  clusters are untouched.
+- **Masks of the metal-only change.** Each changed net is routed whole after
+  its old wires are removed, so M4 to M6 and V3 to V5 change with M2, M3, V1
+  and V2, although the new connections alone would fit on the lower layers.
+  Keeping the loaded nets' old wiring and routing only the new branches was
+  not tried. The router is limited to M2 to M6 there, so V6 and M7 stay as
+  released.
+- **Clamp flags in the bench.** The directed tiles reach every flag case, but
+  the two random runs happen to reach no clamp. The core reset case asserts
+  the reset at the last edge that still holds the status record back, and
+  from the ports the bench cannot tell whether the record had already entered
+  the queue. The testbench's README describes the locked bench. The patched
+  bench's new cases are listed in run 018 and in the patch.
+- **The grade's SLVT.** SLVT is chosen by query on paths with less than 20 ps
+  of setup slack, up to the flow's 20% ceiling (specification section 16.5),
+  and the repairs may size such a cell back to LVT. Release 1.1's grade
+  layout ended at 0.73% (run `fast2`) and release 1.2's at 0.68% (run
+  `fast4`).
 - **Repeated RTL.** Each file in `rtl/fast/` repeats most lines of the 1.0
   file that it replaces, since the 1.0 files are frozen, and the grade's
-  tracker unit bench repeats most of the 1.0 one. A change to a shared
-  line must be made in both.
-- **Router's figures.** The router's own extraction and the reports that it
-  writes (`final_summary.txt`) read clock nets 5 to 8% lighter than sign-off,
-  so they are not the flow's final timing; `make timing` is.
+  tracker unit bench repeats most of the 1.0 one. A change to a shared line
+  must be made in both.
+- **Router's figures.** The router's own extraction and its reports
+  (`final_summary.txt`) read clock nets 5 to 8% lighter than sign-off, so
+  they are not the flow's final timing. `make timing` is.
 - **Memory models.** The memories have typical timing views only, and their
   power is what Liberty and `power.macro_mw` state, so paths through them,
   power and drop are estimates.
 
 ## 3. Building
 
-The tools that the project needs are the synthesis, layout, simulation and
-equivalence tools of [tools/README.rst](tools/README.rst), OpenROAD for the
-extraction, the final timing and the picture, KLayout for the GDS merge,
-Verilator, and the sign-off command `signoff`, which judges the result.
-Only its `SIGNOFF PASS` signs a level off.
+The project needs the synthesis, layout, simulation and equivalence tools of
+[tools/README.rst](tools/README.rst), OpenROAD for the extraction, the final
+timing and the picture, KLayout for the GDS merge, Verilator, and the
+sign-off command `signoff`. Only its `SIGNOFF PASS` signs a level off. The
+commands are listed below.
 
 | Command | Result |
-|---|---|---|---|
+|---|---|
 | `make signoff` | every level from a clean build (the 1.06 GHz base and ECO, checked byte for byte against release 1.0, the 1.20 GHz grade, checked against release 1.2, and its metal-only change), their own checks, and the four sign-off runs (about two and a half hours) |
 | `make finish` | synthesis to GDS and `doc/layout.png` in `build/sfd/` (about 5 minutes on 8 threads) |
 | `make timing` | the final timing of each mode and corner, as sign-off times it |
@@ -287,24 +199,23 @@ Each stage writes a content stamp of its inputs and is redone only when one
 of them changes. `build/` may be a link to a folder elsewhere.
 
 `make signoff` prints one line a step with its verdict and ends with a
-summary line. It exits non-zero if any step fails or cannot run, and passes
-`SIGNOFF_FLAGS` (such as `--record` or `--release`) to every sign-off run;
-`FAST_SIGNOFF_FLAGS`, where set, replaces them for the 1.20 GHz grade and
-its metal-only change, and
-the summary line names each level's flags. The design is signed off when
-one such run, from a clean checkout, passes.
+summary line that names each level's flags. It exits non-zero if any step
+fails or cannot run. It passes `SIGNOFF_FLAGS` (such as `--record` or
+`--release`) to every sign-off run, and `FAST_SIGNOFF_FLAGS`, where set,
+replaces them for the 1.20 GHz grade and its metal-only change. The design is
+signed off when one such run, from a clean checkout, passes.
 
 ## 4. Testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. For the 1.06 GHz base and then the 1.20 GHz grade it runs the
-sign-off command's lock, design, bench, coverage and mutants checks, the
-flow through placement with the floorplan check and its failing case, the
-equivalence of the placed netlist, and the early sign-off of the placed
-DEF, and ends with a line `N passed, M failed`. The grade's flow first
-builds the base to its abstract, whose outline and pins it takes. For
-the grade's metal-only change it runs the same function checks on the
-patched sources and the early sign-off of the synthesized patch, since CI
-lays out no change. On the release 1.3 changes `.ci/run` ended `14
-passed, 0 failed` in about 18 minutes (run `ci13a`, on commit 7307b7c, before
-the documents).
+needs. For the 1.06 GHz base and then the 1.20 GHz grade it runs the sign-off
+command's lock, design, bench, coverage and mutants checks, the flow through
+placement with the floorplan check and its failing case, the equivalence of
+the placed netlist and the early sign-off of the placed DEF. The grade's flow
+first builds the base to its abstract, whose outline and pins it takes, and
+adds the spare check on the placed DEF with its bad case. For the grade's
+metal-only change it runs the same function checks on the patched sources
+and the early sign-off of the synthesized patch, since CI lays out no change.
+It ends with a line `N passed, M failed`. On the release 1.3 changes
+`.ci/run` ended `14 passed, 0 failed` in about 18 minutes (run `ci13a`, on
+commit 7307b7c, before the documents).
