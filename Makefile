@@ -5,6 +5,8 @@
 # GRADE=fast builds the 1.20 GHz grade in its own folder, from its own
 # design description and constraints, in the outline and on the pins of
 # the 1.06 GHz base. `make fast-TARGET` is `make GRADE=fast TARGET`.
+# GRADE=tapeout builds the 1.06 GHz tapeout revision in that outline,
+# with gated memory wrappers, spare cells and a timed scan enable.
 GRADE ?= base
 
 ifeq ($(GRADE),fast)
@@ -18,7 +20,19 @@ OUTLINE_LEF    := build/views/base/sfd_top.lef
 SIGNOFF_CONFIG := signoff/sfd_fast.toml
 PICTURE        := doc/layout_fast.png
 SPARE_PICTURE  := doc/spares_fast.png
-PLACE_FILES    := flow/spares.tcl
+PLACE_FILES    := flow/spares.tcl flow/spare_settings.tcl
+else ifeq ($(GRADE),tapeout)
+DESIGN         := design_tapeout.json
+BUILD          := build/sfd_tapeout
+FUNC_SDC       := constraints/func.sdc
+SHIFT_SDC      := constraints/shift_tapeout.sdc
+GRADE_SETTINGS := flow/tapeout.tcl
+SYNTH_BARRED   :=
+OUTLINE_LEF    := build/views/base/sfd_top.lef
+SIGNOFF_CONFIG := signoff/sfd_tapeout.toml
+PICTURE        := build/sfd_tapeout/layout.png
+SPARE_PICTURE  := build/sfd_tapeout/spares.png
+PLACE_FILES    := flow/spares.tcl flow/spare_settings.tcl
 else ifeq ($(GRADE),base)
 DESIGN         := design.json
 BUILD          := build/sfd
@@ -32,12 +46,17 @@ PICTURE        := doc/layout.png
 SPARE_PICTURE  :=
 PLACE_FILES    :=
 else
-$(error GRADE is base or fast, not $(GRADE))
+$(error GRADE is base, fast or tapeout, not $(GRADE))
 endif
 
 TOP       := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["top"])' 2>/dev/null)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
 THREADS   := 8
+
+# Defines of the design description reach synthesis, the equivalence
+# reference and the project's own RTL simulations
+RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("defines") or []))' 2>/dev/null)
+export SFD_RTL_DEFINES := $(RTL_DEFINES)
 
 include tools/tools.mk
 
@@ -59,6 +78,9 @@ STAMP      := scripts/stamp.sh
 
 fast-%:
 	$(MAKE) GRADE=fast $*
+
+tapeout-%:
+	$(MAKE) GRADE=tapeout $*
 
 .PHONY: synth floorplan place cts route repair finish ci-flow early check-floorplan check-floorplan-fails FORCE
 
@@ -87,9 +109,10 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 $(BUILD)/floorplan.stamp: $(BUILD)/synth.v $(OUTLINE_LEF) FORCE
 	@$(STAMP) $@ $(BUILD)/synth.v $(OUTLINE_LEF) flow/floorplan.tcl $(FLOW_FILES) -- $(LAYOUT_VERSION)
 
-# The base's abstract, which the fast grade's floorplan follows, made
-# in the base's own folders if it is missing. The floorplan's stamp
-# holds its content, so a new abstract redoes the grade's layout.
+# Release 1.0's abstract, which the floorplans of the grade and the
+# tapeout revision follow, made in the base's own folders if it is
+# missing. The floorplan's stamp holds its content, so a new abstract
+# redoes their layouts.
 ifneq ($(OUTLINE_LEF),)
 $(OUTLINE_LEF):
 	$(MAKE) GRADE=base BUILD=build/sfd PICTURE=doc/layout.png $@
@@ -171,10 +194,11 @@ $(BUILD)/trimmed.odb: $(BUILD)/trim.stamp
 # Hold repair in shift, where the domains share one test clock
 # ------------------------------------------------------------------
 
-# The 1.20 GHz grade times scan_en and the paths between the domains in
-# shift, and its trimmed layout is repaired once more on the shift
-# constraints. The base finishes from its functional trim alone.
-ifeq ($(GRADE),fast)
+# The 1.20 GHz grade and the tapeout revision time scan_en and the paths
+# between the domains in shift, and their trimmed layouts are repaired
+# once more on the shift constraints. Release 1.0's base finishes from
+# its functional trim alone.
+ifneq ($(filter fast tapeout,$(GRADE)),)
 FINISH_INPUT := $(BUILD)/trimmed_shift.odb
 
 $(BUILD)/trimmed_spef.stamp: $(BUILD)/trimmed.odb FORCE
@@ -192,6 +216,29 @@ $(BUILD)/trimmed_shift.odb: $(BUILD)/trim_shift.stamp
 	         SFD_TRIM_STAGE=trim_shift SFD_TRIM_TARGET=$(BUILD)/trimmed_shift; $(call layout,trim_shift,flow/trim.tcl) )
 else
 FINISH_INPUT := $(BUILD)/trimmed.odb
+endif
+
+# ------------------------------------------------------------------
+# Leakage, on the parasitics that sign-off extracts
+# ------------------------------------------------------------------
+
+# The tapeout revision moves logic cells with setup slack to spare up
+# one threshold before fill
+ifeq ($(GRADE),tapeout)
+FINISH_INPUT := $(BUILD)/leakage.odb
+
+$(BUILD)/trimmed_shift_spef.stamp: $(BUILD)/trimmed_shift.odb FORCE
+	@$(STAMP) $@ $(BUILD)/trimmed_shift.def flow/extract.tcl flow/settings.tcl -- $(OPEN_VERSION)
+
+$(BUILD)/trimmed_shift.spef: $(BUILD)/trimmed_shift_spef.stamp
+	$(call open_script,extract_trimmed_shift,flow/extract.tcl,SFD_EXTRACT_DEF=$(BUILD)/trimmed_shift.def SFD_EXTRACT_SPEF=$@)
+
+$(BUILD)/leakage.stamp: $(BUILD)/trimmed_shift.spef FORCE
+	@$(STAMP) $@ $(BUILD)/trimmed_shift.odb $(BUILD)/trimmed_shift.spef flow/leakage.tcl flow/report.tcl eco/func.sdc $(SDC_FILES) $(FLOW_FILES) -- $(LAYOUT_VERSION)
+
+$(BUILD)/leakage.odb: $(BUILD)/leakage.stamp
+	( export SFD_LEAKAGE_SOURCE=$(BUILD)/trimmed_shift.odb SFD_LEAKAGE_SPEF=$(BUILD)/trimmed_shift.spef; \
+	  $(call layout,leakage,flow/leakage.tcl) )
 endif
 
 # ------------------------------------------------------------------
@@ -267,7 +314,7 @@ build/sfd/timing/at_fast_SS.txt: build/sfd/final.spef flow/timing.tcl $(SDC_FILE
 check-floorplan: $(BUILD)/placed.odb
 	@$(call layout_check,check_floorplan,scripts/check_floorplan.tcl,$(BUILD)/placed.odb)
 
-ifeq ($(GRADE),fast)
+ifneq ($(OUTLINE_LEF),)
 
 # The check must fail on a layout with one pin moved off the base's place
 check-floorplan-fails: $(BUILD)/placed.odb

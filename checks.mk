@@ -2,7 +2,7 @@
 # checks.mk : the project's own checks and their failing cases
 # ==================================================================
 
-CHECKS        := $(if $(filter fast,$(GRADE)),build/checks_fast,build/checks)
+CHECKS        := $(if $(filter base,$(GRADE)),build/checks,build/checks_$(GRADE))
 CHECK_THREADS := 4
 SCAN_CHAINS   ?= $(BUILD)/scan_chains.txt
 
@@ -150,10 +150,10 @@ check-frozen-fails:
 	@grep -E "^(pass|MISS)" $(FROZEN_BAD)/check.log
 
 # ------------------------------------------------------------------
-# Spare cell clusters of the 1.20 GHz grade
+# Spare cell clusters of the 1.20 GHz grade and the tapeout revision
 # ------------------------------------------------------------------
 
-ifeq ($(GRADE),fast)
+ifneq ($(filter fast tapeout,$(GRADE)),)
 
 .PHONY: check-spares-placed check-spares check-spares-fails
 

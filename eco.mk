@@ -7,7 +7,7 @@
 # ECO_BASE=FILE starts the ECO from another routed layout, with its DEF
 # beside it.
 
-ECO       := build/eco
+ECO       := $(if $(filter tapeout,$(GRADE)),build/eco_tapeout,build/eco)
 ECO_BASE  := $(BUILD)/final.odb
 BASE_DEF   = $(basename $(ECO_BASE)).def
 ECO_SHIFT := $(shell sed -n 's/^set eco_shift *//p' flow/settings.tcl)

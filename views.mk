@@ -49,6 +49,9 @@ endef
 ifeq ($(GRADE),fast)
 $(eval $(call revision_views,fast,$(BUILD)/final.odb,$(BUILD)/final.gds,$(FUNC_SDC),$(BUILD)/final.spef))
 $(eval $(call revision_views,fast_eco,$(FAST_ECO)/final.odb,$(FAST_ECO)/final.gds,$(FUNC_SDC),$(FAST_ECO)/final.spef))
+else ifeq ($(GRADE),tapeout)
+$(eval $(call revision_views,tapeout,$(BUILD)/final.odb,$(BUILD)/final.gds,constraints/func.sdc,$(BUILD)/final.spef))
+$(eval $(call revision_views,tapeout_eco,$(ECO)/final.odb,$(ECO)/final.gds,eco/func.sdc,$(ECO)/final.spef))
 else
 $(eval $(call revision_views,base,$(BUILD)/final.odb,$(BUILD)/final.gds,constraints/func.sdc,$(BUILD)/final.spef))
 $(eval $(call revision_views,eco,$(ECO)/final.odb,$(ECO)/final.gds,eco/func.sdc,$(ECO)/final.spef))
@@ -138,12 +141,24 @@ check-views-eco-fails: $(FAST_ECO)/final.def
 
 else
 
+# Release 1.0's revisions, or the tapeout revisions, whose base has its
+# pins checked against release 1.0's abstract too
+ifeq ($(GRADE),tapeout)
+VIEW_BASE_REVISION := tapeout
+VIEW_ECO_REVISION  := tapeout_eco
+VIEW_BASE_PINS     := $(VIEW_CHECK_VIEWS)/base/$(TOP).lef
+else
+VIEW_BASE_REVISION := base
+VIEW_ECO_REVISION  := eco
+VIEW_BASE_PINS     :=
+endif
+
 check-views: $(VIEW_CHECK_BASE)/final.def $(VIEW_CHECK_ECO)/final.def
-	@$(call check_revision_views,base,$(VIEW_CHECK_BASE),$(VIEW_CHECK_VIEWS)/base,constraints/func.sdc,,$(VIEW_CHECK_OUT)/base); \
+	@$(call check_revision_views,$(VIEW_BASE_REVISION),$(VIEW_CHECK_BASE),$(VIEW_CHECK_VIEWS)/$(VIEW_BASE_REVISION),constraints/func.sdc,$(VIEW_BASE_PINS),$(VIEW_CHECK_OUT)/$(VIEW_BASE_REVISION)); \
 	base=$$?; \
-	$(call check_revision_views,eco,$(VIEW_CHECK_ECO),$(VIEW_CHECK_VIEWS)/eco,eco/func.sdc,$(VIEW_CHECK_VIEWS)/base/$(TOP).lef,$(VIEW_CHECK_OUT)/eco); \
+	$(call check_revision_views,$(VIEW_ECO_REVISION),$(VIEW_CHECK_ECO),$(VIEW_CHECK_VIEWS)/$(VIEW_ECO_REVISION),eco/func.sdc,$(VIEW_CHECK_VIEWS)/base/$(TOP).lef,$(VIEW_CHECK_OUT)/$(VIEW_ECO_REVISION)); \
 	eco=$$?; \
-	misses=$$(cat $(VIEW_CHECK_OUT)/base/*.log $(VIEW_CHECK_OUT)/eco/*.log | grep -c '^MISS'); \
+	misses=$$(cat $(VIEW_CHECK_OUT)/$(VIEW_BASE_REVISION)/*.log $(VIEW_CHECK_OUT)/$(VIEW_ECO_REVISION)/*.log | grep -c '^MISS'); \
 	if [ $$base -ne 0 ] || [ $$eco -ne 0 ]; then echo "views check: $$misses misses, or a step that could not run"; exit 1; fi; \
 	echo "views check: both revisions pass"
 
@@ -153,10 +168,10 @@ VIEW_CHECK_BAD := $(VIEW_CHECK_OUT)/bad
 
 check-views-fails: $(VIEW_CHECK_ECO)/final.def
 	@rm -rf $(VIEW_CHECK_BAD) && mkdir -p $(VIEW_CHECK_BAD)/views
-	@for file in $(abspath $(wildcard $(VIEW_CHECK_VIEWS)/eco/*)); do ln -s $$file $(VIEW_CHECK_BAD)/views/; done
-	@ln -sf $(abspath $(VIEW_CHECK_VIEWS)/base/$(TOP).lef) $(VIEW_CHECK_BAD)/views/$(TOP).lef
-	@$(call expect_failure,views,$(call check_revision_views,eco,$(VIEW_CHECK_ECO),$(VIEW_CHECK_BAD)/views,eco/func.sdc,$(VIEW_CHECK_VIEWS)/base/$(TOP).lef,$(VIEW_CHECK_BAD)/run),$(VIEW_CHECK_BAD)/run/eco_pins.log,^MISS  eco LEF pin shapes: 257 of 687 pins differ)
-	@grep -q "^MISS  eco north capture pins: 0 of 257 " $(VIEW_CHECK_BAD)/run/eco_pins.log \
+	@for file in $(abspath $(wildcard $(VIEW_CHECK_VIEWS)/$(VIEW_ECO_REVISION)/*)); do ln -s $$file $(VIEW_CHECK_BAD)/views/; done
+	@ln -sf $(abspath $(VIEW_CHECK_VIEWS)/$(VIEW_BASE_REVISION)/$(TOP).lef) $(VIEW_CHECK_BAD)/views/$(TOP).lef
+	@$(call expect_failure,views,$(call check_revision_views,$(VIEW_ECO_REVISION),$(VIEW_CHECK_ECO),$(VIEW_CHECK_BAD)/views,eco/func.sdc,$(VIEW_CHECK_VIEWS)/base/$(TOP).lef,$(VIEW_CHECK_BAD)/run),$(VIEW_CHECK_BAD)/run/$(VIEW_ECO_REVISION)_pins.log,^MISS  $(VIEW_ECO_REVISION) LEF pin shapes: 257 of 687 pins differ)
+	@grep -q "^MISS  $(VIEW_ECO_REVISION) north capture pins: 0 of 257 " $(VIEW_CHECK_BAD)/run/$(VIEW_ECO_REVISION)_pins.log \
 	  || { echo "the views check did not find the north capture pins unmoved"; exit 1; }
 
 endif

@@ -77,6 +77,14 @@ foreach region [$spare_block getRegions] {
 }
 set forbidden [concat $halo_boxes $capture_boxes]
 
+# A revision whose ECO moves the north capture pins keeps the top of the
+# north keep-out, where that ECO places its buffers, free of spares
+if {[info exists spare_north_depth]} {
+  set keepout_x0 [[odb::dbDoubleProperty_find $spare_block capture_x0] getValue]
+  set keepout_x1 [expr {[[odb::dbDoubleProperty_find $spare_block capture_x1] getValue] + $eco_shift}]
+  lappend forbidden [list $keepout_x0 [expr {$die_height - $spare_north_depth}] $keepout_x1 $die_height]
+}
+
 # ------------------------------------------------------------------
 # Rows and the points that the rule covers
 # ------------------------------------------------------------------
@@ -216,6 +224,14 @@ foreach y [lsort -real -unique [lmap row $spare_rows { lindex $row 1 }]] {
   for {set cx $candidate_step} {$cx < $die_width} {set cx [expr {$cx + $candidate_step}]} {
     set box [list [expr {$cx - $footprint_x}] [expr {$cy - $footprint_y}] [expr {$cx + $footprint_x}] [expr {$cy + $footprint_y}]]
     if {[spare_overlaps $box [concat $forbidden $channels]] || [rows_under {*}$box] < 4} {
+      continue
+    }
+
+    # The cluster's own four rows, from two below the centre, which the
+    # core's first row lacks
+    set rows_box [list [expr {$cx - $footprint_x}] [expr {$cy - 2 * $row_height}] \
+                       [expr {$cx + $footprint_x}] [expr {$cy + 1.5 * $row_height}]]
+    if {[rows_under {*}$rows_box] < 4} {
       continue
     }
     lappend candidates [list $cx $cy]

@@ -91,9 +91,9 @@ verdict [expr {abs($ratio - $aspect_ratio) < 0.005 && $die_width > $die_height}]
   [format "outline %.3f x %.3f um, %.4f:1, long edges north and south" $die_width $die_height $ratio]
 
 # A grade in an existing outline has the utilization that its netlist
-# gives there
+# gives there, unless its settings hold it to the target
 set start [property start_utilization]
-if {$outline_lef eq ""} {
+if {$outline_lef eq "" || ([info exists start_utilization_checked] && $start_utilization_checked)} {
   verdict [expr {abs($start - $target_utilization) < 0.005}] \
     [format "starting utilization %.2f%% with scan, target %.0f%%" [expr {100 * $start}] [expr {100 * $target_utilization}]]
 } else {

@@ -246,6 +246,16 @@ foreach west $memories {
 }
 puts "info  [llength $memories] memories, [llength $channels] pin channels"
 
+# The top of the north keep-out, where the capture ECO places its
+# buffers, as the floorplan derives the keep-out from the die
+set keepouts {}
+if {[info exists spare_north_depth]} {
+  set die_box [box_um [$block getDieArea]]
+  set keepout_x0 [expr {$capture_start * [lindex $die_box 2]}]
+  set keepout_x1 [expr {$keepout_x0 + $capture_span + $eco_shift}]
+  lappend keepouts [list $keepout_x0 [expr {[lindex $die_box 3] - $spare_north_depth}] $keepout_x1 [lindex $die_box 3]]
+}
+
 # ------------------------------------------------------------------
 # Distance from every row point
 # ------------------------------------------------------------------
@@ -358,6 +368,7 @@ foreach class {channel other} {
 
 set in_halo    {}
 set in_capture {}
+set in_keepout {}
 foreach inst $spare_insts {
   set box  [box_um [$inst getBBox]]
   set name [plain [$inst getName]]
@@ -373,10 +384,20 @@ foreach inst $spare_insts {
       break
     }
   }
+  foreach keepout $keepouts {
+    if {[overlaps $box $keepout]} {
+      lappend in_keepout $name
+      break
+    }
+  }
 }
 verdict [expr {![llength $in_halo]}] \
   [format "%d spare cells in a memory's %.1f um halo%s" [llength $in_halo] $macro_halo [examples $in_halo]]
 verdict [expr {![llength $in_capture]}] "[llength $in_capture] spare cells in a capture region[examples $in_capture]"
+if {[llength $keepouts]} {
+  verdict [expr {![llength $in_keepout]}] [format "%d spare cells in the top %.1f um of the north keep-out%s" \
+    [llength $in_keepout] $spare_north_depth [examples $in_keepout]]
+}
 
 # ------------------------------------------------------------------
 # Connections
@@ -429,14 +450,14 @@ proc net_source {net through} {
 # {cell INST/PIN MASTER}
 proc net_ends {net} {
   set ends {}
-  set nets [list $net]
+  set nets [list [list $net 0]]
   for {set index 0} {$index < [llength $nets] && $index < 1000} {incr index} {
-    set net [lindex $nets $index]
+    lassign [lindex $nets $index] net inverters
     if {$net eq "NULL"} {
       continue
     }
     foreach bterm [$net getBTerms] {
-      lappend ends [list port [$bterm getName] ""]
+      lappend ends [list port [$bterm getName] "" $inverters]
     }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
@@ -444,14 +465,15 @@ proc net_ends {net} {
       }
       set inst   [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|HB)} $master]} {
+      if {[regexp {^(BUF|HB|INV)} $master]} {
+        set count [expr {$inverters + [regexp {^INV} $master]}]
         foreach output [signal_pins $inst out] {
           if {[$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
+            lappend nets [list [$output getNet] $count]
           }
         }
       } else {
-        lappend ends [list cell "[plain [$inst getName]]/[[$iterm getMTerm] getName]" $master]
+        lappend ends [list cell "[plain [$inst getName]]/[[$iterm getMTerm] getName]" $master $inverters]
       }
     }
   }
@@ -552,10 +574,10 @@ foreach cluster $cluster_names {
       lappend chain_faults "$name/SI from $kind $from $master"
     }
     set ends [net_ends [[$inst findITerm QN] getNet]]
-    lassign [lindex $ends 0] kind to master
-    if {[llength $ends] != 1 || !(($kind eq "port" && [regexp {^scan_out\[[0-9]+\]$} $to])
+    lassign [lindex $ends 0] kind to master inverters
+    if {[llength $ends] != 1 || $inverters % 2 || !(($kind eq "port" && [regexp {^scan_out\[[0-9]+\]$} $to])
                                    || ($kind eq "cell" && [regexp {/SI$} $to] && [regexp {^SDF} $master]))} {
-      lappend chain_faults "$name/QN reaches [llength $ends] ends such as $kind $to $master"
+      lappend chain_faults "$name/QN reaches [llength $ends] ends such as $kind $to $master through $inverters inverters"
     }
     if {![dict exists $chained $name]} {
       lappend unrecorded $name
@@ -566,7 +588,7 @@ verdict [expr {![llength $gate_faults]}] "spare gate inputs on their own tie, ou
 verdict [expr {![llength $tie_faults]}] "tie nets reach their own cluster alone[examples $tie_faults]"
 verdict [expr {![llength $flop_faults]}] "spare flops with D tied and SE from scan_en through an even count of inverters[examples $flop_faults]"
 verdict [expr {![llength $clock_faults]}] "spare flops clocked from clk_core or clk_pix through buffers and inverters alone[examples $clock_faults]"
-verdict [expr {![llength $chain_faults]}] "spare flops in a chain, SI from the last element, QN to the next through buffers alone[examples $chain_faults]"
+verdict [expr {![llength $chain_faults]}] "spare flops in a chain, SI from the last element, QN to the next through buffers or pairs of inverters[examples $chain_faults]"
 verdict [expr {![llength $unrecorded]}] "[expr {$flops - [llength $unrecorded]}] of $flops spare flops in [file tail $chain_file][examples $unrecorded]"
 puts "info  spare flops on clk_core [dict get $flop_clocks clk_core], on clk_pix [dict get $flop_clocks clk_pix]"
 

@@ -262,10 +262,10 @@ if {$step eq "pins"} {
     "supply pins: [join $supply_text {, }][expr {[llength $other_supply] ? ", also $other_supply" : ""}]"
 
   # The ECO moves the north capture span east and leaves the rest. A
-  # speed grade keeps every pin of the base.
+  # speed grade or a tapeout revision keeps every pin of the base.
   if {$base_lef ne ""} {
     lassign [read_abstract $base_lef] base_size base_pins
-    set moved [expr {$revision eq "eco" ? $eco_shift : 0.0}]
+    set moved [expr {$revision in {eco tapeout_eco} ? $eco_shift : 0.0}]
     set shift [expr {round($moved * 1000)}]
     set north {}
     set north_moved 0
