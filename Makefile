@@ -2,11 +2,12 @@
 # Makefile : synthesis, layout and hand-off of the SFD channel
 # ==================================================================
 
-# GRADE=fast builds the 1.20 GHz grade in its own folder, from its own
-# design description and constraints, in the outline and on the pins of
-# the 1.06 GHz base. `make fast-TARGET` is `make GRADE=fast TARGET`.
-# GRADE=tapeout builds the 1.06 GHz tapeout revision in that outline,
-# with gated memory wrappers, spare cells and a timed scan enable.
+# GRADE=tapeout builds the 1.06 GHz tapeout revision of release 1.4, the
+# base that sign-off judges, with its ECO revision, in the outline and on
+# the pins of release 1.0's base. GRADE=fast builds the 1.20 GHz grade
+# there too. GRADE=base builds release 1.0's base, whose abstract gives
+# both that outline. `make tapeout-TARGET` is `make GRADE=tapeout TARGET`,
+# and `make fast-TARGET` the same for the grade.
 GRADE ?= base
 
 ifeq ($(GRADE),fast)
@@ -22,27 +23,27 @@ PICTURE        := doc/layout_fast.png
 SPARE_PICTURE  := doc/spares_fast.png
 PLACE_FILES    := flow/spares.tcl flow/spare_settings.tcl
 else ifeq ($(GRADE),tapeout)
-DESIGN         := design_tapeout.json
+DESIGN         := design.json
 BUILD          := build/sfd_tapeout
 FUNC_SDC       := constraints/func.sdc
 SHIFT_SDC      := constraints/shift_tapeout.sdc
 GRADE_SETTINGS := flow/tapeout.tcl
 SYNTH_BARRED   :=
 OUTLINE_LEF    := build/views/base/sfd_top.lef
-SIGNOFF_CONFIG := signoff/sfd_tapeout.toml
-PICTURE        := build/sfd_tapeout/layout.png
-SPARE_PICTURE  := build/sfd_tapeout/spares.png
+SIGNOFF_CONFIG := signoff/sfd.toml
+PICTURE        := doc/layout.png
+SPARE_PICTURE  := doc/spares.png
 PLACE_FILES    := flow/spares.tcl flow/spare_settings.tcl
 else ifeq ($(GRADE),base)
-DESIGN         := design.json
+DESIGN         := design_release10.json
 BUILD          := build/sfd
 FUNC_SDC       := constraints/func.sdc
 SHIFT_SDC      := constraints/shift.sdc
 GRADE_SETTINGS :=
 SYNTH_BARRED   :=
 OUTLINE_LEF    :=
-SIGNOFF_CONFIG := signoff/sfd.toml
-PICTURE        := doc/layout.png
+SIGNOFF_CONFIG :=
+PICTURE        := build/sfd/layout.png
 SPARE_PICTURE  :=
 PLACE_FILES    :=
 else
@@ -115,7 +116,7 @@ $(BUILD)/floorplan.stamp: $(BUILD)/synth.v $(OUTLINE_LEF) FORCE
 # redoes their layouts.
 ifneq ($(OUTLINE_LEF),)
 $(OUTLINE_LEF):
-	$(MAKE) GRADE=base BUILD=build/sfd PICTURE=doc/layout.png $@
+	$(MAKE) GRADE=base BUILD=build/sfd PICTURE=build/sfd/layout.png $@
 endif
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp

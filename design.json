@@ -30,6 +30,7 @@
     "rtl/sfd_top.sv"
   ],
   "inc": [],
+  "defines": ["SFD_GATED_WRAPPERS"],
   "clocks": [
     {"port": "clk_core", "period_ns": 0.943, "target_ns": 0.943},
     {"port": "clk_pix", "period_ns": 1.25, "target_ns": 1.25}

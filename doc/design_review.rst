@@ -396,3 +396,93 @@ table gives each with the test or run that covers it.
      - Sign-off's ``bench``, ``gatesim``, ``coverage`` and ``mutants``
        checks on the patched RTL, its synthesis and the final netlist,
        run 018.
+
+5. Tapeout revision of the 1.06 GHz channel
+===========================================
+
+The plan of release 1.4 (specification, section 17) was reviewed before
+its work began. Its six cases were taken into the plan, and the following
+table gives each with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The base's floorplan sizes the die from its cell area and rounds to
+       whole rows. Release 1.0 needs 480.46 rows, so 40 more clock gates
+       (+10.5 um2) give 481 rows and a larger die, and the read-data
+       multiplexers removed (about -128 um2) give 479. Every pin moves
+       with the width, and the grade, which takes its outline from the
+       base's abstract, would move too.
+     - high
+     - The rebuilt base takes release 1.0's die, pins, pin order and
+       supply straps from release 1.0's abstract, as the grade does, and
+       the grade keeps taking release 1.0's abstract. A locked goal holds
+       the die to 34,721 to 34,722 um2.
+     - The die goal in both sign-off runs, the floorplan check (pins,
+       straps and starting utilization against release 1.0's abstract),
+       the views check of the LEF pins and the grade's byte-for-byte
+       rebuild (``make check-frozen``), run 020.
+   * - T2
+     - A request register that loads only with a request keeps its 1
+       when the next request goes to another bank, so the macro repeats
+       its last access every cycle and the read-data gate never closes
+       (about 1.1 mW lost). No bench sees it, since the repeated accesses
+       change nothing.
+     - high
+     - The request, write-enable-valid and ``read_q`` flops stay on the
+       free clock. Only the address, write-enable, data, mask and
+       read-data registers are gated, with the core reset in each
+       gate's enable (17.2).
+     - The wrapper registers' power against each memory's duty in run
+       020, and the locked bench on the RTL, the synthesized and the
+       final netlist.
+   * - T3
+     - A define set in the design description alone reaches sign-off,
+       but not the synthesis script, the equivalence reference or the
+       four-state run. The base would be synthesized ungated, CI's
+       equivalence would pass on two ungated sides, and sign-off's would
+       fail.
+     - high
+     - The Makefile reads the description's defines and passes them to
+       synthesis, the equivalence reference and the RTL simulations.
+       The description's content is part of the synthesis stamp.
+     - Sign-off's ``rtl`` and ``equiv`` checks on the gated RTL, the
+       project's own equivalence run on the placed netlist, and the
+       grade's netlist rebuilt byte for byte, run 020.
+   * - T4
+     - A threshold swap judged on the base's 380 ps budgets spends the
+       90 ps that the ECO's 470 ps budgets take from ``defect_ready``
+       into the record queue's gates, which the ECO cannot give back.
+       Spares and ties lie on no path and would be swapped.
+     - high
+     - The swap is judged on the ECO's constraints, which are the base's
+       with the budgets raised, so each path has its lower slack there.
+       Spares, ties, flops, clock gates, fixed, firm and ``dont_touch``
+       cells and cells on clock nets keep their threshold (17.5).
+     - Sign-off's ``slack`` check on both revisions and the spare check
+       on the final DEF, run 020.
+   * - T5
+     - The per-instance report lists the memories without the 48 mW that
+       ``power.macro_mw`` adds, so the block's power less the report's
+       memory rows gives 70.27 mW, not 22.27 mW.
+     - medium
+     - The cells' power is the sum of the report's non-memory rows,
+       which the check holds equal to ``power_mw`` less
+       ``macro_power_mw`` (17.1).
+     - ``make check-cells-power`` and its bad case on each revision's
+       sign-off run, run 020.
+   * - T6
+     - The gateable pool counted by name (3,386 flops, 4.32 mW) holds the
+       transposes' own port registers, which load every cycle, and the
+       51 request flops that T2 keeps on the free clock.
+     - low
+     - The plan and the specification quote 3,267 flops and 4.16 mW.
+     - The wrapper register table of section 17.1 and the saving per
+       memory in run 020.

@@ -40,9 +40,8 @@ the layout and runs that they were measured on.
    :start-after: .. begin clock insertion
    :end-before: .. end clock insertion
 
-The ECO revision keeps the base's clock cells, and its mean arrivals differ
-from the base's by at most 0.1 ps (``make check-views`` on the views of the
-layouts of runs ``sfd-trm`` and ``eco-trm``).
+The ECO revision keeps the base's clock cells (``make tapeout-check-eco``),
+so its arrivals are the base's.
 
 3. Port timing
 ==============
@@ -70,7 +69,7 @@ model of its latency is two ``clk_core`` cycles in every cycle, reset or not.
 The Liberty view holds no registers, and its arcs count from the clock pin,
 so the insertion is part of every arc. A top that times the view sets its
 port delays on the block's clock pins, shifted by the arrival of the
-register that the budgets count from, as listed below. ``make check-views``
+register that the budgets count from, as listed below. ``make tapeout-check-views``
 prints that register and its early and late arrival at each corner.
 
 ==============  =====  =====================================================
@@ -86,16 +85,16 @@ The view's setup and hold arcs already carry the 5% derates, and its
 clock-to-output arcs carry none, so the top's own derates must apply to the
 block's instance as they do to its other cells. Timed this way, every port
 group agrees with the flat timing of the routed layout within 1.0 ps at SS,
-FF and TT in both revisions (``make check-views`` on the views of the
-layouts of runs ``sfd-trm`` and ``eco-trm``).
+FF and TT in both revisions (``make tapeout-check-views`` on the views of
+the layouts of runs ``tape2`` and ``teco2``).
 
 Note that the flat timing of the block credits the clock path that an
 output's launching register shares with the budget's reference register,
 which is a register inside the block. A top's capturing register shares no
 tree inside the block, so it gets no such credit, and sees the output slack
-of the Liberty view. The credit reached 19.8 ps at SS on the capture outputs
-of the ECO revision (setup slack 185.9 ps with it, 166.1 ps without), and
-14.6 ps on the hold of the base's capture outputs at SS. The worst slack of
+of the Liberty view. The credit reached 9.6 ps at SS on the capture outputs
+of the tapeout revisions (the ECO's setup slack 122.4 ps with it, 112.8 ps
+without, and the base's hold 77.3 and 67.8 ps). The worst slack of
 the defect and pixel streams lies on their inputs, which get no credit.
 
 4. Revisions
@@ -178,7 +177,7 @@ View       Made from                        Checked by
 =========  ===============================  ==========================================
 GDS        routed DEF merged with the kit   sign-off drc and lvs of the revision, on
            cells' GDS                       this file (section 5)
-LEF        final layout, abstract writer    ``make check-views``: size, pin names,
+LEF        final layout, abstract writer    ``make tapeout-check-views``: size, pins,
                                             layers and places against the final DEF,
                                             supply pins against its M7 straps, and
                                             the ECO's pins against the base's
@@ -312,3 +311,90 @@ Capture out    +209.4     +29.5
 
 Power, leakage and static drop equal the grade's of section 8.3 to the
 figures given there (sign-off run ``feco1r``).
+
+9. The tapeout revision (release 1.4)
+=====================================
+
+From release 1.4 the base and ECO revisions are the tapeout revision
+(specification, section 17), built in release 1.0's die with every signal
+pin, the pin order and the M7 supply straps where release 1.0 has them
+(``make tapeout-check-views`` compares the LEF pins with release 1.0's
+abstract). The port budgets, the protocols and the function are
+unchanged, so the new views replace release 1.0's in the top's slot. The
+sections above give the tapeout revision's measured tables. What changes
+for the top is listed below.
+
+9.1 Power and drop
+------------------
+
+The block draws less, and the drop of each rail is listed in section 5.
+The figures below are those of the sign-off runs of release 1.4's
+layouts at SS with the workload's activity, against release 1.0's.
+
+=========================  ==================  ==================
+Figure                     Base, 1.0 / 1.4     ECO, 1.0 / 1.4
+=========================  ==================  ==================
+Power, whole block         161.3 / 156.3 mW    161.8 / 156.7 mW
+Power of the cells         22.27 / 17.23 mW    22.70 / 17.67 mW
+Power of the memories      139.1 / 139.0 mW    139.1 / 139.0 mW
+Leakage of the cells       0.91 / 0.61 mW      0.91 / 0.61 mW
+Static IR drop, VDD        1.14 / 1.14%        1.14 / 1.14%
+Static IR drop, VSS        1.59 / 1.59%        1.59 / 1.59%
+=========================  ==================  ==================
+
+Release 1.0's figures are those of runs ``power10`` and ``rel13``, release
+1.4's those of runs ``tape2r`` and ``teco2r``. The memories' power is
+assumed, so power and drop are estimates.
+
+The top's share of the 3% per rail is what is left after the block's drop
+of section 5.
+
+9.2 Clock insertion
+-------------------
+
+The memory wrappers gate their registers with 51 more clock gates, and
+the clock tree reaches its registers later and with more spread than
+release 1.0's. The top must balance its tree to the new mean arrival at
+the block's registers, which section 2.1 lists (release 1.0: 230.3 ps at
+SS, 137.2 ps at FF).
+
+The mean ``clk_core`` arrival is 244.0 ps at SS and 145.2 ps at FF, 13.7
+and 8.0 ps later than release 1.0's, and the latest register is clocked
+298.6 ps after the pin at SS, against 249.8 ps. The ``clk_pix`` mean moves
+from 155.3 to 162.9 ps at SS. Sign-off reads a skew of 56.1 ps at the
+registers and 44.8 ps at the port registers (run ``tape2r``), within the
+80 ps limit. The ECO revision keeps the base's clock cells, so its
+arrivals are the base's.
+
+9.3 Port timing
+---------------
+
+The worst slack of each port group in the flat timing of ``make
+tapeout-check-views`` is listed below in ps, base then ECO revision. The
+Liberty views agree with it within 1.0 ps at every corner.
+
+=============  ================  ================
+Port group     Setup, SS         Hold, FF
+=============  ================  ================
+Pixel stream   +334.5, +334.5    +8.8, +8.8
+Defect stream  +98.6, +7.3       +16.5, +16.9
+Capture in     +335.7, +244.4    +9.3, +9.8
+Capture out    +283.1, +113.0    +29.8, +60.8
+=============  ================  ================
+
+The ECO revision's defect stream input (``defect_ready`` into the record
+queue's clock gates and occupancy count) has 7.3 ps left at SS, against
+14.9 ps in release 1.0, because the queue's gates are clocked earlier
+against the mean arrival that the budgets count from.
+
+9.4 Scan enable in shift
+------------------------
+
+In shift the tapeout revision expects one tester clock on both clock
+ports, as the grade does (section 8). ``scan_en`` is an input of that
+clock with the 3.0 ns shift budget, timed for setup at SS and hold at FF
+at every scan flop and clock gate. Its worst setup slack is
++6323.2 ps at SS (into a clock gate's test enable) and its worst hold
+slack +39.9 ps at FF (``make tapeout-timing``). Release 1.0 held it at 1
+in shift and timed its transition in no mode. The spare flops are in the
+chains, as in the grade.

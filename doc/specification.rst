@@ -656,9 +656,10 @@ Each domain has its own tree from its pin, with a skew of at most 80 ps.
 Every register bank with a load enable has a clock gate (the kit's ICG
 cell behind ``sfd_clock_gate``) whose enable includes the domain's reset, so
 that a bank is clocked during reset, and whose test enable is ``scan_en``.
-Synthesis gates the banks that the RTL leaves with a plain load enable, such
-as the read-data registers of the memory wrappers, with the same cell, and
-scan insertion connects the test enable of those gates to ``scan_en``.
+Synthesis adds no clock gate. A bank that the RTL leaves with a plain load
+enable, such as a memory wrapper's read-data register in release 1.0, holds
+its value through a feedback multiplexer. The tapeout revision gates the
+wrappers' registers in the RTL (section 17.2).
 Synchronizers are ``sfd_sync`` and ``sfd_reset_sync``. Scan flops replace
 plain flops after the floorplan, and 16 chains are stitched by location
 after global placement: 15 on clk_core and chain 15 on clk_pix, each
@@ -1410,3 +1411,130 @@ by the share of cycles without an access and rests on the views, so it
 counts toward neither the cells' target nor the margin. The block's goal
 of 158.0 mW needs 3.34 mW off the base and 3.77 mW off the ECO revision
 (161.77 mW in release 1.0), which the cells' targets alone give.
+
+17.2 Memory wrappers
+--------------------
+
+The tapeout revision's design description (``design.json``) sets the
+define ``SFD_GATED_WRAPPERS``, which the grade's description and release
+1.0's (``design_release10.json``) do not. The Makefile passes a
+description's defines to synthesis, the equivalence reference and the
+four-state simulation, and the description is part of the synthesis
+stamp, so every consumer of the RTL sees the same variant. Under the
+define each wrapper has a ``rst`` and a ``test_en`` port, and its
+registers load as the register table of section 17.1 gives. Each gate is
+an ``sfd_clock_gate`` with ``scan_en`` as test enable and the core reset
+in its enable, as section 14 requires of every gate: one for an SRAM's
+inputs, one for a register file's read address, one for its write
+address, data and mask, and one for the read data of either. The 51 new
+gates take the count of clock gates from 256 to 307.
+
+A gate's enable is the wrapper's request before its register, so a
+request's address and data reach the macro in the same cycle as in
+release 1.0 and the schedule, the throughput and the locked bench are
+unchanged. The request flops (``req_q``, ``rd_req_q``, ``wr_req_q``) and
+``read_q`` stay on the free clock. Gated, a request flop would keep its
+1 after a request that went to another bank, and the macro would repeat
+its last access in every cycle.
+
+Without the define the wrappers are those of release 1.0, so the
+grade's and release 1.0's netlists are unchanged byte for byte.
+
+17.3 Outline, spares and scan
+-----------------------------
+
+The floorplan takes release 1.0's die (263.52 x 131.76 um), pins, pin
+order and supply straps from release 1.0's abstract, as the grade does
+(section 16.8). Synthesis gives 42,564 cells with 16,123 um2 of area,
+against release 1.0's 44,427 and 16,269 um2, since the read-data
+registers lose their feedback multiplexers. The starting utilization
+with scan is therefore 51.67%, within the floorplan check's 52 +/- 0.5%.
+
+Spare clusters follow section 16.7, with the grade's mix and rule. The
+ECO revision places the buffers of the moved capture pins in the top
+rows of the north keep-out (section 12): release 1.0's ECO placed 256 of
+its 262 cells within 1.8 um of the north edge. No cluster stands in the
+top 5 um of the keep-out (``spare_north_depth``), and every row point
+there is still reached from the clusters below within 20 um. The layout
+holds 57 full and 18 partial clusters, 1,476 cells with their ties
+(167.2 um2), 3.15% of the placed cells with signal pins. Repair may put
+an inverter pair between a spare flop and the next chain element, which
+the spare check accepts as a buffer.
+
+The chains keep each clock net's flops together, and the layout takes a
+second hold repair on the shift constraints, as in the grade (section
+16.5). Shift mode times ``scan_en`` under one test clock, as section
+16.6 gives for the grade, with the 943 ps crossing bound
+(``constraints/shift_tapeout.sdc``).
+
+17.4 Leakage
+------------
+
+After both hold repairs, a stage of its own (``flow/leakage.tcl``) moves
+logic cells up one threshold, SLVT to LVT and then LVT to RVT. Slack is
+judged on the ECO revision's constraints, which are the base's with the
+defect and capture budgets raised from 380 to 470 ps, so every path has
+its lower slack there. A cell moves when the worst setup slack through
+its outputs at SS is at least 40 ps (a floor of 15 ps and a guard of
+25 ps). Paths that then fall below the floor take back the moved cells on
+them and on the loads of their nets, which see a new input capacitance,
+until none is left below it. A path that starts below the floor holds no
+moved cell. Hold paths at FF that fall below 6 ps would take back their
+cells the same way. Spares, ties, flops, clock gates, latches, fixed,
+firm and ``dont_touch`` cells and every cell on a clock net keep their
+threshold. A twin has the same footprint and pins, so no placement or
+wiring changes.
+
+17.5 ECO revision
+-----------------
+
+The ECO revision is derived from the tapeout base by the released ECO
+script (``eco/eco.tcl``), unchanged. It moves the 257 north capture pins
+60 um east, sets the 470 ps budgets and rebuffers the moved pins, with
+the clock tree held. The spares count among the base's instances.
+
+17.6 Results
+------------
+
+The tapeout revision meets every target of the base and the ECO, and the
+locked goals of release 1.4. The following table sets its figures against
+release 1.0's, from the sign-off runs ``tape2r`` and ``teco2r`` and the
+project's own checks on the same layouts (run ``tape2``), and from runs
+``power10`` and ``rel13`` for release 1.0.
+
+=================================  ====================  ====================
+Figure                             Base, 1.0 / 1.4       ECO, 1.0 / 1.4
+=================================  ====================  ====================
+Block power at SS (``power_mw``)   161.34 / 156.27 mW    161.77 / 156.71 mW
+Cells' power, target               22.27 / 17.23 mW,     22.70 / 17.67 mW,
+                                   at most 18.48         at most 18.84
+Clock tree buffers and gates       4.34 / 3.83 mW        4.34 / 3.83 mW
+Flops                              12.74 / 9.41 mW       12.74 / 9.41 mW
+Logic and other buffers            4.55 / 3.79 mW        4.98 / 4.23 mW
+Hold buffers                       0.64 / 0.20 mW        0.64 / 0.20 mW
+Leakage of the cells               0.91 / 0.61 mW        0.91 / 0.61 mW
+Hold buffers, count                7,360 / 5,391         7,365 / 5,391
+Spare cells                        none / 1,476 in 75    none / the base's
+                                   clusters
+Synthesized cells                  44,407 / 42,544       the base's
+Cell area                          9,624.4 / 9,637.2     9,643.5 / 9,655.9
+                                   um2                   um2
+Starting utilization with scan     52.10 / 51.67%        the base's
+SLVT share of logic cells          6.87 / 1.55%          the base's
+Setup slack at SS, func            +35.00 / +15.30 ps    +14.93 / +8.70 ps
+Hold slack at FF, func             +7.36 / +6.46 ps      +7.43 / +6.30 ps
+``scan_en`` in shift, setup /      not timed /           not timed /
+hold                               +6323.2 / +39.9 ps    +6324.8 / +39.7 ps
+Skew at the registers (sign-off)   35.0 / 56.1 ps        35.0 / 56.1 ps
+Static IR drop, VDD / VSS          1.14 / 1.59%, both    1.14 / 1.59%, both
+ECO cells added and moved          \-                    262 and 0 / 257 and 0
+=================================  ====================  ====================
+
+The memory wrappers save most of the cells' power: the flops draw 3.33 mW
+less and the clock tree 0.51 mW less, and the threshold stage takes the
+logic's leakage from 0.47 to 0.16 mW. The memories' figure hardly moves (139.07 to
+139.04 mW), since the views charge every clock edge whatever the enable.
+The worst setup paths are the column engine's twiddle stage in the base
+and ``defect_ready`` into the record queue's occupancy count in the ECO,
+under the 470 ps budget, where the queue's gates are clocked earlier than
+in release 1.0.

@@ -75,6 +75,13 @@ feco1r    018   complete sign-off   +50.39   0        +6.12   0         0    10,
 rel13     019   ``make signoff``    +50.39   0        +6.12   0         0    10,665    release 1.3: 52 steps pass, four levels SIGNOFF PASS
 ci13b     019   ``.ci/run``         \-       \-       \-      \-        \-   \-        14 passed, 0 failed on commit 0285143
 ci13a     018   ``.ci/run``         \-       \-       \-      \-        \-   \-        14 passed, 0 failed on commit 7307b7c, before the documents
+power10   020   power check only    \-       \-       \-      \-        \-   9,624     release 1.0's base: cells 22.27 mW, block 161.34 mW
+fn        020   function only       \-       \-       \-      \-        \-   \-        bench 16/16, coverage, mutants with 2 new silent survivors
+tape1     020   tapeout layout      +5.07    0        +6.46   0         0    9,637     floor of the threshold stage at the start's 4.8 ps
+tape1r    020   complete sign-off   +5.07    0        +6.46   0         0    9,637     28 passed, ``record`` failed on the development name; 17.20 mW
+tape2     020   tapeout layout      +15.30   0        +6.46   0         0    9,637     floor 15 ps; own checks and bad cases pass
+tape2r    020   complete sign-off   +15.30   0        +6.46   0         0    9,637     SIGNOFF PASS sfd, 28 passed, record written; cells 17.23 mW
+teco2r    020   complete sign-off   +8.70    0        +6.30   0         0    9,656     SIGNOFF PASS sfd_eco, 29 passed, record written; cells 17.67 mW
 ========  ====  ==================  =======  =======  ======  ========  ===  ========  ======================================================
 
 Each run's record is ``runs/NNN-*.rst`` with the number in the second

@@ -1,32 +1,32 @@
 name,figure,value
 sfd,bench_cycles_per_tile,2048
-sfd,cell_area_um2,9624.42
+sfd,cell_area_um2,9637.16
 sfd,core_area_um2,33872.3
 sfd,die_area_um2,34721.4
-sfd,excepted_endpoints,320
-sfd,exceptions,9
-sfd,hold_slack_ns,0.007363
+sfd,excepted_endpoints,166
+sfd,exceptions,8
+sfd,hold_slack_ns,0.006458
 sfd,max_delays_ns,0.943
 sfd,period_ns,0.943
-sfd,power_mw,161.339
-sfd,setup_slack_ns,0.034998
-sfd,synth_cells,44407
-sfd,timed_endpoints,70102
-sfd,wire_length_um,341223
+sfd,power_mw,156.274
+sfd,setup_slack_ns,0.015301
+sfd,synth_cells,42544
+sfd,timed_endpoints,86891
+sfd,wire_length_um,354084
 sfd_eco,bench_cycles_per_tile,2048
-sfd_eco,cell_area_um2,9643.52
+sfd_eco,cell_area_um2,9655.9
 sfd_eco,core_area_um2,33872.3
 sfd_eco,die_area_um2,34721.4
-sfd_eco,excepted_endpoints,320
-sfd_eco,exceptions,9
-sfd_eco,hold_slack_ns,0.007435
+sfd_eco,excepted_endpoints,166
+sfd_eco,exceptions,8
+sfd_eco,hold_slack_ns,0.006298
 sfd_eco,max_delays_ns,0.943
 sfd_eco,period_ns,0.943
-sfd_eco,power_mw,161.773
-sfd_eco,setup_slack_ns,0.014932
-sfd_eco,synth_cells,44407
-sfd_eco,timed_endpoints,70102
-sfd_eco,wire_length_um,357379
+sfd_eco,power_mw,156.714
+sfd_eco,setup_slack_ns,0.008699
+sfd_eco,synth_cells,42544
+sfd_eco,timed_endpoints,86891
+sfd_eco,wire_length_um,370439
 sfd_fast,bench_cycles_per_tile,2048
 sfd_fast,cell_area_um2,10665.3
 sfd_fast,core_area_um2,33872.3

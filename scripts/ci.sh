@@ -64,18 +64,22 @@ fast_eco_function=$!
 # Function: lock, design, bench, coverage and mutants
 step function signoff_step signoff/sfd.toml build/signoff/ci-function --only $function_checks
 
-# Flow through global placement, with the floorplan and scan checks
-step flow make ci-flow
-step floorplan-check-fails make check-floorplan-fails
+# The tapeout revision's flow through global placement in release 1.0's
+# outline, which builds release 1.0's base to its abstract first, with
+# the floorplan and spare checks
+step flow make tapeout-ci-flow
+step floorplan-check-fails make tapeout-check-floorplan-fails
+step spare-check make tapeout-check-spares-placed
+step spare-check-fails make tapeout-check-spares-fails
 
 # The placed netlist against the RTL
-step equivalence make equiv
+step equivalence make tapeout-equiv
 
 # Constraints and taps of the placed layout
-step early make early
+step early make tapeout-early
 
 # The 1.20 GHz grade: its function, and its flow through placement in
-# the base's outline, which builds the base's abstract first
+# the same outline
 step fast-function background_step $fast_function build/signoff/ci-fast-function.out
 step fast-flow make fast-ci-flow
 step fast-floorplan-check-fails make fast-check-floorplan-fails

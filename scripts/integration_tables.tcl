@@ -10,6 +10,8 @@ set view_dir     $::env(SFD_TABLE_VIEWS)
 set base_report  $::env(SFD_TABLE_BASE_REPORT)
 set eco_report   $::env(SFD_TABLE_ECO_REPORT)
 set table_file   $::env(SFD_TABLE_FILE)
+set base_views   $view_dir/$::env(SFD_TABLE_BASE_NAME)
+set eco_views    $view_dir/$::env(SFD_TABLE_ECO_NAME)
 set source_label $::env(SFD_TABLE_LABEL)
 set corners      {SS FF TT}
 
@@ -99,7 +101,7 @@ foreach corner $corners {
 }
 read_def [readable $base_def]
 foreach corner $corners {
-  read_spef -corner $corner [readable $view_dir/base/${top}_$corner.spef]
+  read_spef -corner $corner [readable $base_views/${top}_$corner.spef]
 }
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -230,8 +232,8 @@ proc group_text {places patterns} {
     "[um [tcl::mathfunc::min {*}$positions]] to [um [tcl::mathfunc::max {*}$positions]]"]
 }
 
-set places(base) [pin_places $view_dir/base/$top.lef]
-set places(eco)  [pin_places $view_dir/eco/$top.lef]
+set places(base) [pin_places $base_views/$top.lef]
+set places(eco)  [pin_places $eco_views/$top.lef]
 set rows {}
 foreach interface $interfaces {
   lassign $interface label patterns
@@ -242,7 +244,7 @@ foreach interface $interfaces {
   }
   lappend rows [list $label $edge $layer $count $base_span $eco_span]
 }
-set pin_origin "the LEF views of the base ([sha $view_dir/base/$top.lef]) and of the ECO ([sha $view_dir/eco/$top.lef])"
+set pin_origin "the LEF views of the base ([sha $base_views/$top.lef]) and of the ECO ([sha $eco_views/$top.lef])"
 block "pin map" "The pin centres below, in um along their edge (x from the west\
 edge on south and north, y from the south edge on west and east), were read from\
 $pin_origin." \
@@ -322,7 +324,7 @@ proc report_figure {text pattern what} {
 
 set rows {}
 set runs {}
-foreach {report def_file revision} [list $base_report $base_def base $eco_report $eco_def eco] {
+foreach {report def_file views} [list $base_report $base_def $base_views $eco_report $eco_def $eco_views] {
   set file [open [readable $report]]
   set text [read $file]
   close $file
@@ -333,7 +335,7 @@ foreach {report def_file revision} [list $base_report $base_def base $eco_report
   set memory_power [report_figure $text {"macro_power_mw":\s*([0-9.]+)} "memory power"]
   set full_sha [lindex [exec sha256sum $def_file] 0]
   set same [expr {[string first "\"$full_sha\"" $text] >= 0 ? "the same layout" : "another layout"}]
-  set gds_sha [lindex [exec sha256sum [readable $view_dir/$revision/$top.gds]] 0]
+  set gds_sha [lindex [exec sha256sum [readable $views/$top.gds]] 0]
   set gds [expr {[string first "\"$gds_sha\"" $text] >= 0 ? "the GDS view" : "another GDS than the view"}]
   set kind [expr {$release ? "release run" : "run"}]
   lappend runs "$name ($kind, $verdict, on $same as final.def [sha $def_file] and $gds)"
@@ -424,11 +426,11 @@ if {!$chain} {
 }
 
 # Shift period of the shift mode's constraints
-set shift_file [open [readable constraints/shift.sdc]]
+set shift_file [open [readable constraints/shift_mode.sdc]]
 set shift_text [read $shift_file]
 close $shift_file
 if {![regexp {set core_period\s+([0-9.]+)} $shift_text -> core_shift] || ![regexp {set pix_period\s+([0-9.]+)} $shift_text -> pix_shift]} {
-  error "constraints/shift.sdc sets no shift periods"
+  error "constraints/shift_mode.sdc sets no shift periods"
 }
 block "scan" "The $chain chains below, $total flops in all, were traced from port\
 to port in the base layout (final.def [sha $base_def]). They shift with\

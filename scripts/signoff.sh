@@ -35,6 +35,16 @@ step() {
   echo "${results[-1]}"
 }
 
+# The result of a step that ran in the background
+background_step() {
+  local pid=$1
+  local output=$2
+  wait "$pid"
+  local status=$?
+  cat "$output"
+  return $status
+}
+
 # Only SIGNOFF PASS signs a level off
 signoff_level() {
   local config=$1
@@ -47,7 +57,9 @@ signoff_level() {
 }
 
 # ------------------------------------------------------------------
-# Layouts and views of release 1.0, which must rebuild byte for byte
+# Layouts of release 1.0, which must rebuild byte for byte, and the
+# grade's of release 1.2. Release 1.0's base abstract gives the outline
+# and pins of the grade and the tapeout revision.
 # ------------------------------------------------------------------
 
 step base-layout        make finish THREADS="$threads"
@@ -55,28 +67,34 @@ step eco-layout         make eco THREADS="$threads"
 step fast-layout        make fast-finish THREADS="$threads"
 step frozen             make check-frozen
 step frozen-bad         make check-frozen-fails
-step final-timing       make -j 4 timing eco-timing THREADS=2
-step views              make views
 
 # ------------------------------------------------------------------
-# The project's own checks, each with its bad case
+# The tapeout revision of the 1.06 GHz base and its ECO, with the
+# project's own checks, each with its bad case
 # ------------------------------------------------------------------
 
-base=build/sfd/final.odb
-step floorplan          make check-floorplan
-step floorplan-bad      make check-floorplan-fails
-step scan               make check-scan LAYOUT=$base
-step scan-bad           make check-scan-fails LAYOUT=$base
-step four-state         make check-xprop
-step four-state-bad     make check-xprop-fails
-step skew               make check-skew LAYOUT=$base
-step skew-bad           make check-skew-fails LAYOUT=$base
-step vt                 make check-vt LAYOUT=$base
-step vt-bad             make check-vt-fails LAYOUT=$base
-step eco                make check-eco
-step eco-bad            make check-eco-fails
-step views-check        make check-views
-step views-check-bad    make check-views-fails
+tapeout=build/sfd_tapeout/final.odb
+step tapeout-layout     make tapeout-finish THREADS="$threads"
+step tapeout-eco-layout make tapeout-eco THREADS="$threads"
+step final-timing       make -j 4 tapeout-timing tapeout-eco-timing THREADS=2
+step views              make tapeout-views
+step floorplan          make tapeout-check-floorplan
+step floorplan-bad      make tapeout-check-floorplan-fails
+step scan               make tapeout-check-scan LAYOUT=$tapeout
+step scan-bad           make tapeout-check-scan-fails LAYOUT=$tapeout
+step four-state         make tapeout-check-xprop
+step four-state-bad     make tapeout-check-xprop-fails
+step skew               make tapeout-check-skew LAYOUT=$tapeout
+step skew-bad           make tapeout-check-skew-fails LAYOUT=$tapeout
+step vt                 make tapeout-check-vt LAYOUT=$tapeout
+step vt-bad             make tapeout-check-vt-fails LAYOUT=$tapeout
+step eco                make tapeout-check-eco
+step eco-bad            make tapeout-check-eco-fails
+step views-check        make tapeout-check-views
+step views-check-bad    make tapeout-check-views-fails
+step spares-placed      make tapeout-check-spares-placed
+step spares             make tapeout-check-spares
+step spares-bad         make tapeout-check-spares-fails
 
 # ------------------------------------------------------------------
 # The 1.20 GHz grade, in the base's outline and on its pins
@@ -119,13 +137,26 @@ step masks              make fast-eco-check-masks
 step masks-bad          make fast-eco-check-masks-fails
 
 # ------------------------------------------------------------------
-# Sign-off of each level, one at a time
+# Sign-off of each level, two at a time
 # ------------------------------------------------------------------
 
-step signoff-sfd        signoff_level signoff/sfd.toml build/signoff/sfd $flags
-step signoff-sfd_eco    signoff_level signoff/sfd_eco.toml build/signoff/sfd_eco $flags
-step signoff-sfd_fast   signoff_level signoff/sfd_fast.toml build/signoff/sfd_fast $fast_flags
-step signoff-sfd_fast_eco signoff_level signoff/sfd_fast_eco.toml build/signoff/sfd_fast_eco $fast_flags
+# Two sign-off runs of this block fit side by side in memory (run 020)
+signoff_level signoff/sfd.toml build/signoff/sfd $flags > build/signoff/sfd.step 2>&1 &
+sfd_run=$!
+signoff_level signoff/sfd_eco.toml build/signoff/sfd_eco $flags > build/signoff/sfd_eco.step 2>&1 &
+sfd_eco_run=$!
+step signoff-sfd        background_step $sfd_run build/signoff/sfd.step
+step signoff-sfd_eco    background_step $sfd_eco_run build/signoff/sfd_eco.step
+step cells-power        make tapeout-check-cells-power POWER_RUN=build/signoff/sfd POWER_TARGET=18.48
+step cells-power-bad    make tapeout-check-cells-power-fails POWER_RUN=build/signoff/sfd POWER_TARGET=18.48
+step eco-cells-power    make tapeout-check-cells-power POWER_RUN=build/signoff/sfd_eco POWER_TARGET=18.84
+step eco-cells-power-bad make tapeout-check-cells-power-fails POWER_RUN=build/signoff/sfd_eco POWER_TARGET=18.84
+signoff_level signoff/sfd_fast.toml build/signoff/sfd_fast $fast_flags > build/signoff/sfd_fast.step 2>&1 &
+fast_run=$!
+signoff_level signoff/sfd_fast_eco.toml build/signoff/sfd_fast_eco $fast_flags > build/signoff/sfd_fast_eco.step 2>&1 &
+fast_eco_run=$!
+step signoff-sfd_fast   background_step $fast_run build/signoff/sfd_fast.step
+step signoff-sfd_fast_eco background_step $fast_eco_run build/signoff/sfd_fast_eco.step
 
 echo
 printf '%s\n' "${results[@]}" > build/signoff.summary

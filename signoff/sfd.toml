@@ -2,13 +2,15 @@
 # sfd.toml : sign-off configuration of the SFD channel
 # ==================================================================
 
-include = ["signoff/sfd.limits.toml", "signoff/sfd.common.toml"]
+# From release 1.4 the 1.06 GHz base is the tapeout revision, built in
+# release 1.0's outline and on its pins
+include = ["signoff/sfd.limits.toml", "signoff/sfd.tapeout.limits.toml", "signoff/sfd.common.toml"]
 design  = "design.json"
 
 [files]
-synth = "build/sfd/synth.v"
-def   = "build/sfd/final.def"
-gds   = "build/sfd/final.gds"
+synth = "build/sfd_tapeout/synth.v"
+def   = "build/sfd_tapeout/final.def"
+gds   = "build/sfd_tapeout/final.gds"
 
 # ------------------------------------------------------------------
 # Modes
@@ -20,4 +22,4 @@ sdc  = ["constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
+sdc  = ["constraints/shift_tapeout.sdc"]

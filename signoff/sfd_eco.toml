@@ -2,13 +2,13 @@
 # sfd_eco.toml : sign-off configuration of the ECO revision
 # ==================================================================
 
-include = ["signoff/sfd.limits.toml", "signoff/sfd.common.toml"]
+include = ["signoff/sfd.limits.toml", "signoff/sfd.tapeout.limits.toml", "signoff/sfd.common.toml"]
 design  = "design.json"
 
 [files]
-synth = "build/sfd/synth.v"
-def   = "build/eco/final.def"
-gds   = "build/eco/final.gds"
+synth = "build/sfd_tapeout/synth.v"
+def   = "build/eco_tapeout/final.def"
+gds   = "build/eco_tapeout/final.gds"
 
 # ------------------------------------------------------------------
 # Modes
@@ -20,7 +20,7 @@ sdc  = ["eco/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
+sdc  = ["constraints/shift_tapeout.sdc"]
 
 # ------------------------------------------------------------------
 # Port budgets of the ECO
@@ -48,7 +48,7 @@ output_ns = [0.0, 0.470]
 # edge and order stay. Cells are added beside the new pins and by
 # repair, and none of the base's cells moves.
 [frozen]
-start  = "build/sfd/final.def"
+start  = "build/sfd_tapeout/final.def"
 keep   = ["ports", "clock_tree", "logic", "placement", "outline", "pin_order", "pins"]
 except = ["cap_out_data*", "cap_out_valid"]
 reason = "the north span of the capture bus moves east for the top's new image store placement, so those pins change place"

@@ -31,41 +31,51 @@ version and the step it runs, in [tools/README.rst](tools/README.rst).
 
 ## 1. Status
 
-<!-- release 1.4 status -->
+**Release 1.4 is prepared.** The 1.06 GHz base and ECO revisions are
+the tapeout revision (specification section 17): gated memory wrappers,
+75 spare clusters, chains ordered by clock net, `scan_en` timed in
+shift, and a threshold stage for leakage, in release 1.0's die and on its
+pins. `signoff run signoff/sfd.toml --record` (run `tape2r`) ended
+`SIGNOFF PASS sfd: 28 passed` and the ECO revision's (run `teco2r`)
+`SIGNOFF PASS sfd_eco: 29 passed`, with the cells' power at 17.23 and
+17.67 mW against 18.48 and 18.84 mW and the block at 156.3 and 156.7 mW
+against 158.0 mW (record [runs/020-tapeout.rst](runs/020-tapeout.rst)).
+The release run of this commit is not yet made.
 
-The targets are compared below with the levels of release 1.3. The 1.06 GHz
-base is measured by runs `ms1` and `rel1` of release 1.0, the 1.20 GHz grade
-by the sign-off run `fast4r` and the project's own checks on the same layout
-(run `fast4`), and the grade's metal-only change by the sign-off run `feco1r`
-and the own checks on its layout (run `feco1`).
+The targets are compared below with the levels of release 1.4. The 1.06 GHz
+tapeout base is measured by the sign-off run `tape2r` and the project's own
+checks on the same layout (run `tape2`), its ECO by `teco2r` and `teco2`,
+the 1.20 GHz grade by the sign-off run `fast4r` and the own checks on its
+layout (run `fast4`), and the grade's metal-only change by `feco1r` and
+`feco1`. Release 1.0's figures are in run 020.
 
-| Item | Target | 1.06 GHz base | Run | 1.20 GHz grade | Run | 1.20 GHz metal-only ECO | Run |
+| Item | Target | 1.06 GHz tapeout base | Run | 1.20 GHz grade | Run | 1.20 GHz metal-only ECO | Run |
 |---|---|---|---|---|---|---|---|
-| Clock `clk_core` | 943 / 833 ps | 943 ps | ms1 | 833 ps | fast4r | 833 ps | feco1r |
-| Setup slack at SS, func / shift | >= 0 | +35.00 / +706.7 ps | ms1 | +50.39 ps / +6188.1 ps | fast4r | +50.39 / +6187.0 ps; new paths +90.23 ps | feco1r; fast-eco-timing |
-| Hold slack at FF, func / shift | >= 0 | +7.36 / +7.36 ps | ms1 | +6.95 ps / +6.95 ps | fast4r | +6.12 / +6.12 ps; new paths +15.56 ps | feco1r; fast-eco-timing |
-| `scan_en` in shift, setup / hold | >= 0 | held at 1, not timed | | +6188.07 / +29.47 ps | fast4, make fast-timing | +6187.00 / +28.64 ps | feco1, make fast-eco-timing |
-| Tracker update loop alone | >= 0 | not reported | | +80.8 ps | fast4, flow report | +80.8 ps | feco1, flow report |
-| Flow's final timing against sign-off | | equal on the 5+5 worst ends | ms1, run 006 | equal worst setup and hold | fast4, make fast-timing | equal worst setup and hold | feco1, make fast-eco-timing |
-| Clock skew, clk_core / clk_pix | <= 80 ps | 40.6 / 16.0 ps | ms1, own check-skew | 44.7 / 13.3 ps | fast4, own check-skew | 44.7 / 13.3 ps, tree unchanged | feco1, own check-skew |
-| Synthesized cells | about 50,000 | 44,407 | ms1 | 49,990 | fast4r | 49,915 (patched RTL, not laid out) | feco1r |
-| Placed cells with scan, tree and repair | | 55,148 | ms1 | 60,168 | fast4r | 60,168, none added or moved | feco1r (frozen) |
-| Spare cells with their ties | | none | | 1,524 in 59 full and 18 partial clusters, 172.6 um2 | fast4, own check-spares | 16 used in 3 clusters, the rest free | feco1 |
-| Hold buffers | | 7,360 | ms1 | 3,924 | fast4 | 3,924 | feco1 |
-| Starting utilization | 52% (base) | 52.10% with scan | ms1, own check-floorplan | 54.95% with scan, in the base's core (56.70% placed, with the spares) | fast4, own check-floorplan | the grade's | |
-| Die, 2:1 | 34,100 to 35,400 / 34,721 um2 | 263.52 x 131.76 um | ms1 (goals) | the same, pins and straps equal to the base's | fast4r (goals), own check-floorplan | the grade's, pins, pin order and outline unchanged | feco1r (frozen, goals) |
-| Static IR drop, VDD / VSS | <= 3% | 1.14% / 1.59% | ms1 | 1.29% / 1.80% | fast4r | 1.29% / 1.80% | feco1r |
-| Power at SS, workload | | 161.3 mW (139.1 mW memories) | ms1 | 186.1 mW (157.1 mW memories, 3.40 mW leakage) | fast4r | 186.1 mW (3.40 mW leakage) | feco1r |
-| Router and DRC violations | 0 | 0 / 0 | ms1 | 0 / 0 | fast4r | 0 / 0 | feco1r |
-| LVS, equivalence, crossings, gate-level runs | pass | pass | ms1 | pass | fast4r | pass | feco1r |
-| Cycles per tile | <= 2048 | 2048 | ms1 | 2048 | fast4r | 2048 | feco1r |
-| Bench runs | all pass | 12 of 12 | ms1 | 12 of 12 at 0.833 ns | fast4r | 12 of 12, patched bench | feco1r |
-| Line / branch coverage | >= 90% | 100% / 100% (433 of 433) | rel1 | 100% / 100% | fast4r | 100% / 100% | feco1r |
-| Mutants caught, all / control | 85% / 70% | 100% / 90% | ms1 | 100% / 90% | fast4r | 100% / 90% | feco1r |
-| SLVT share of logic cells | <= 25% | 6.87% | ms1, own check-vt | 0.68% | fast4, own check-vt | 0.68% | feco1, own check-vt |
-| Views against the layouts | 5 ps | within 1.0 ps, pins equal | ms1, own check-views | within 1.0 ps, pins equal to the DEF and the base | fast4, own check-views | within 0.4 ps, LEF equal to the grade's | feco1, own check-views-eco |
-| ECO cells added or moved | <= 2% | 0.47% (262 added, 0 moved) | ms1 (ECO), own check-eco | no ECO of the grade | | 0 added, 0 moved, 0 resized; 27 nets rerouted | feco1r (frozen) |
-| ECO setup / hold slack | >= 0 | +14.93 / +7.43 ps | ms1 (ECO) | | | +50.39 / +6.12 ps | feco1r |
+| Clock `clk_core` | 943 / 833 ps | 943 ps | tape2r | 833 ps | fast4r | 833 ps | feco1r |
+| Setup slack at SS, func / shift | >= 0 | +15.30 / +6323.2 ps | tape2r; make tapeout-timing | +50.39 ps / +6188.1 ps | fast4r | +50.39 / +6187.0 ps; new paths +90.23 ps | feco1r; fast-eco-timing |
+| Hold slack at FF, func / shift | >= 0 | +6.46 / +6.46 ps | tape2r; make tapeout-timing | +6.95 ps / +6.95 ps | fast4r | +6.12 / +6.12 ps; new paths +15.56 ps | feco1r; fast-eco-timing |
+| `scan_en` in shift, setup / hold | >= 0 | +6323.2 / +39.9 ps | tape2, make tapeout-timing | +6188.07 / +29.47 ps | fast4, make fast-timing | +6187.00 / +28.64 ps | feco1, make fast-eco-timing |
+| Tracker update loop alone | >= 0 | +71.4 ps | tape2, flow report | +80.8 ps | fast4, flow report | +80.8 ps | feco1, flow report |
+| Flow's final timing against sign-off | | equal worst setup and hold | tape2, make tapeout-timing | equal worst setup and hold | fast4, make fast-timing | equal worst setup and hold | feco1, make fast-eco-timing |
+| Clock skew, clk_core / clk_pix | <= 80 ps | 66.2 / 17.7 ps (sign-off 56.1 ps) | tape2, own check-skew; tape2r | 44.7 / 13.3 ps | fast4, own check-skew | 44.7 / 13.3 ps, tree unchanged | feco1, own check-skew |
+| Synthesized cells | about 50,000 | 42,544 | tape2r | 49,990 | fast4r | 49,915 (patched RTL, not laid out) | feco1r |
+| Placed cells with scan, tree and repair | | 53,513 | tape2, own check-vt | 60,168 | fast4r | 60,168, none added or moved | feco1r (frozen) |
+| Spare cells with their ties | | 1,476 in 57 full and 18 partial clusters, 167.2 um2 | tape2, own check-spares | 1,524 in 59 full and 18 partial clusters, 172.6 um2 | fast4, own check-spares | 16 used in 3 clusters, the rest free | feco1 |
+| Hold buffers | | 5,391 | tape2 | 3,924 | fast4 | 3,924 | feco1 |
+| Starting utilization | 52% +/- 0.5% (1.06 GHz) | 51.67% with scan, in release 1.0's outline | tape2, own check-floorplan | 54.95% with scan, in the base's core (56.70% placed, with the spares) | fast4, own check-floorplan | the grade's | |
+| Die, 2:1 | 34,721 to 34,722 um2 (1.06 GHz) / 34,721 um2 | 263.52 x 131.76 um, pins and straps equal to release 1.0's | tape2r (goals), own check-views | the same, pins and straps equal to the base's | fast4r (goals), own check-floorplan | the grade's, pins, pin order and outline unchanged | feco1r (frozen, goals) |
+| Static IR drop, VDD / VSS | <= 3% | 1.14% / 1.59% | tape2r | 1.29% / 1.80% | fast4r | 1.29% / 1.80% | feco1r |
+| Power at SS, workload | <= 158 mW (1.06 GHz); cells <= 18.48 / 18.84 mW | 156.3 mW (139.0 mW memories); cells 17.23 mW | tape2r, own check-cells-power | 186.1 mW (157.1 mW memories, 3.40 mW leakage) | fast4r | 186.1 mW (3.40 mW leakage) | feco1r |
+| Router and DRC violations | 0 | 0 / 0 | tape2r | 0 / 0 | fast4r | 0 / 0 | feco1r |
+| LVS, equivalence, crossings, gate-level runs | pass | pass | tape2r | pass | fast4r | pass | feco1r |
+| Cycles per tile | <= 2048 | 2048 | tape2r | 2048 | fast4r | 2048 | feco1r |
+| Bench runs | all pass | 12 of 12 | tape2r | 12 of 12 at 0.833 ns | fast4r | 12 of 12, patched bench | feco1r |
+| Line / branch coverage | >= 90% | 100% / 100% (1,108 lines, 425 branches) | tape2r | 100% / 100% | fast4r | 100% / 100% | feco1r |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 85% | tape2r | 100% / 90% | fast4r | 100% / 90% | feco1r |
+| SLVT share of logic cells | <= 25% | 1.55% | tape2, own check-vt | 0.68% | fast4, own check-vt | 0.68% | feco1, own check-vt |
+| Views against the layouts | 5 ps | within 1.0 ps, pins equal to the DEF and release 1.0's | tape2, own check-views | within 1.0 ps, pins equal to the DEF and the base | fast4, own check-views | within 0.4 ps, LEF equal to the grade's | feco1, own check-views-eco |
+| ECO cells added or moved | <= 2% | 0.48% (257 added, 0 moved) | teco2, own check-eco | no ECO of the grade | | 0 added, 0 moved, 0 resized; 27 nets rerouted | feco1r (frozen) |
+| ECO setup / hold slack | >= 0 | +8.70 / +6.30 ps | teco2r | | | +50.39 / +6.12 ps | feco1r |
 
 **Release 1.3 is signed off at commit 0285143.** In a fresh clone of that
 commit, `make signoff SIGNOFF_FLAGS=--release` (run `rel13`) passed all 52
@@ -105,8 +115,16 @@ Releases 1.0 to 1.3, with their commits, runs and records, are listed in
   (`tests/unit/sfd_fast_peak_tracker_tb.sv`, which may look inside the
   tracker) fails on mutant 94, but the sign-off counts only the top-level
   bench.
-- **Equivalence.** The `rtl` check proves all but 357 of 51,093 compare
-  points of the 1.06 GHz netlist. They are the upper bits of the product
+  The tapeout revision's draw has the same two (94 and 105) and two more
+  that the gated wrappers make silent (run 020). Mutant 24 holds the mask
+  SRAM wrapper's `req_q` at 1 and mutant 98 the record queue's read address
+  gate enable at 1. With the address and data held by their gates, the
+  first repeats the last access on the same word and data, and the second
+  loads the value that the register already holds, so no port shows
+  either. Only the power differs.
+- **Equivalence.** The `rtl` check proves all but 353 of 51,151 compare
+  points of the 1.06 GHz tapeout netlist (357 of 51,093 in release 1.0's,
+  run `tape2r`). They are the upper bits of the product
   registers, which synthesis builds in radix-4 digits that the check's
   reference does not share, and they pass 64 random runs of 20,000 cycles
   (run 007). In the 1.20 GHz grade, whose products are summed from nibble
@@ -118,23 +136,32 @@ Releases 1.0 to 1.3, with their commits, runs and records, are listed in
 - **Output slack for a top.** The flat timing credits the clock path that an
   output's register shares with the budgets' reference register inside the
   block, and a top gets no such credit. On the capture outputs it reaches
-  19.8 ps at SS in the ECO revision (integration notes, section 3.1).
-- **Hold margin.** Hold slack at FF is +7.36 ps in the base, +7.43 ps in the
-  ECO, +6.95 ps in the 1.20 GHz grade and +6.12 ps in its metal-only change.
-  A top that times the block flat may see a few picoseconds less.
-- **The scan enable in shift.** The 1.06 GHz base and ECO keep their released
-  shift constraints, which hold `scan_en` at 1, so its transition is timed in
-  no sign-off mode there. Only the 1.20 GHz grade times it, under one test
-  clock, as the flow's own exception in `constraints/func_fast.sdc` assumes
-  (specification section 16.6).
+  9.6 ps at SS in the tapeout revisions (integration notes, section 3.1).
+- **Hold margin.** Hold slack at FF is +6.46 ps in the tapeout base, +6.30 ps
+  in its ECO, +6.95 ps in the 1.20 GHz grade and +6.12 ps in its metal-only
+  change. A top that times the block flat may see a few picoseconds less.
+- **Clock skew of the tapeout revision.** The 51 clock gates of the memory
+  wrappers raised the skew at the registers from 35.0 to 56.1 ps in
+  sign-off, and from 40.6 to 66.2 ps in the own check, within the 80 ps
+  limit. The record queue's gates are clocked early against the mean
+  arrival, and the ECO's `defect_ready` path, its worst, has +8.70 ps left
+  against +14.93 ps in release 1.0. Balancing the gated branches was not
+  tried, and the hold buffers fell to 5,391, not to the grade's 3,924.
+- **Memory views and the gated wrappers.** The views charge every clock
+  edge whatever the enable, so the memories' figure stays at 139.04 mW. No
+  clock gate was put on a macro's clock pin, and the saving that a real
+  macro would show with its enable low is not estimated here.
 - **Spare cells.** The 20 um rule over rows that the memories cut into
-  channels and strips takes 59 full and 18 partial clusters, 2.5% of the
-  placed cells and 1.6% of the cell area, against the 1% first planned. A
-  spare at 20 um costs about 16 ps behind a 2x driver and up to 31 ps behind
-  a 1x driver. Spares stand in the north strip, which keeps M4 and M6 tracks
-  for the capture bus move but no sites (specification section 16.7).
-  Release 1.3 wired the first change from three clusters (16 cells), and 74
-  clusters are untouched.
+  channels and strips takes 59 full and 18 partial clusters in the grade
+  (2.5% of the placed cells) and 57 full and 18 partial clusters in the
+  tapeout base (3.15%), against the 1% first planned. A spare at 20 um
+  costs about 16 ps behind a 2x driver and up to 31 ps behind a 1x driver.
+  The grade's spares stand in the north strip too, which keeps M4 and M6
+  tracks for the capture bus move but no sites. The tapeout base keeps
+  them out of the top 5 um of the north keep-out, where its ECO places the
+  buffers of the moved pins (specification sections 16.7 and 17.3).
+  Release 1.3 wired the grade's first change from three clusters (16
+  cells), and 74 clusters are untouched.
 - **Masks of the metal-only change.** Each changed net is routed whole after
   its old wires are removed, so M4 to M6 and V3 to V5 change with M2, M3, V1
   and V2, although the new connections alone would fit on the lower layers.
@@ -153,9 +180,10 @@ Releases 1.0 to 1.3, with their commits, runs and records, are listed in
   layout ended at 0.73% (run `fast2`) and release 1.2's at 0.68% (run
   `fast4`).
 - **Repeated RTL.** Each file in `rtl/fast/` repeats most lines of the 1.0
-  file that it replaces, since the 1.0 files are frozen, and the grade's
-  tracker unit bench repeats most of the 1.0 one. A change to a shared line
-  must be made in both.
+  file that it replaces, and the grade's tracker unit bench repeats most of
+  the 1.0 one. A change to a shared line must be made in both. The memory
+  wrappers, which both use, change only under the tapeout revision's
+  define, so the grade's netlist stays as released.
 - **Router's figures.** The router's own extraction and its reports
   (`final_summary.txt`) read clock nets 5 to 8% lighter than sign-off, so
   they are not the flow's final timing. `make timing` is.
@@ -173,26 +201,29 @@ commands are listed below.
 
 | Command | Result |
 |---|---|
-| `make signoff` | every level from a clean build (the 1.06 GHz base and ECO, checked byte for byte against release 1.0, the 1.20 GHz grade, checked against release 1.2, and its metal-only change), their own checks, and the four sign-off runs (about two and a half hours) |
-| `make finish` | synthesis to GDS and `doc/layout.png` in `build/sfd/` (about 5 minutes on 8 threads) |
-| `make timing` | the final timing of each mode and corner, as sign-off times it |
-| `make eco check-eco` | the ECO revision in `build/eco/` and its own limits |
-| `make views check-views` | GDS, LEF, netlist, SDC, and Liberty and SPEF per corner, checked against the layouts |
-| `make integration-tables` | the measured tables of the integration notes |
-| `make checks checks-fail` | scan shift, four-state, skew and Vt checks, and each on its bad case |
-| `make equiv` | the placed netlist against the RTL |
+| `make signoff` | every level from a clean build (release 1.0's base and ECO, checked byte for byte, whose base abstract gives the outline; the 1.06 GHz tapeout revision and its ECO; the 1.20 GHz grade, checked against release 1.2, and its metal-only change), their own checks, and the four sign-off runs (about three hours) |
+| `make tapeout-finish` | synthesis to GDS of the 1.06 GHz tapeout revision, with `doc/layout.png` and `doc/spares.png`, in `build/sfd_tapeout/` |
+| `make tapeout-timing` | its final timing of each mode and corner, as sign-off times it |
+| `make tapeout-eco tapeout-check-eco` | its ECO revision in `build/eco_tapeout/` and the ECO's own limits |
+| `make tapeout-views tapeout-check-views` | GDS, LEF, netlist, SDC, and Liberty and SPEF per corner, checked against the layouts and release 1.0's pins |
+| `make tapeout-integration-tables` | the measured tables of the integration notes |
+| `make tapeout-checks tapeout-checks-fail` | scan shift, four-state, skew and Vt checks, and each on its bad case |
+| `make tapeout-check-spares-placed`, `tapeout-check-spares`, `tapeout-check-spares-fails` | the spare clusters on the placed DEF, on the final DEF against the placed one, and on a bad case |
+| `make tapeout-check-cells-power POWER_RUN=build/signoff/sfd POWER_TARGET=18.48` | the cells' power of a sign-off run against its target (18.84 mW for `sfd_eco`), and `-fails` its bad case |
+| `make tapeout-equiv` | the placed netlist against the RTL |
 | `signoff run signoff/sfd.toml` | the whole sign-off of the base revision |
 | `signoff run signoff/sfd_eco.toml` | the whole sign-off of the ECO revision |
+| `make finish`, `make eco` | release 1.0's base and ECO in `build/sfd/` and `build/eco/` |
 | `make fast-TARGET` | `TARGET` for the 1.20 GHz grade, in `build/sfd_fast/` (`fast-finish`, `fast-timing`, `fast-views`, `fast-check-views`, `fast-check-floorplan`, `fast-checks`...) |
 | `signoff run signoff/sfd_fast.toml` | the whole sign-off of the 1.20 GHz grade |
 | `make fast-check-spares-placed`, `fast-check-spares`, `fast-check-spares-fails` | the grade's spare clusters on the placed DEF, on the final DEF against the placed one, and on a bad case |
-| `make check-frozen` | the rebuilt 1.06 GHz layouts against release 1.0's hashes, and the grade's against release 1.2's |
+| `make check-frozen` | release 1.0's rebuilt layouts against its hashes, and the grade's against release 1.2's |
 | `make fast-eco` | the grade's metal-only change in `build/sfd_fast_eco/`: patched sources, spares wired, changed nets routed, GDS and `doc/spares_fast_eco.png` |
 | `make fast-eco-synth`, `fast-eco-timing`, `fast-eco-equiv` | the patched RTL synthesized for equivalence and gate simulation, the change's final timing with the worst path through each changed net, and the own equivalence run |
 | `make fast-eco-check-masks`, `fast-eco-check-masks-fails` | the changed GDS against release 1.2's, layer by layer, and the bad case |
 | `make fast-check-views-eco`, `fast-check-views-eco-fails` | the change's views against its layout and its abstract against the grade's, and the bad cases |
 | `signoff run signoff/sfd_fast_eco.toml` | the whole sign-off of the metal-only change |
-| `make timing-at-fast` | the base layout timed at 0.833 ns, with its failing ends by unit |
+| `make timing-at-fast` | release 1.0's base timed at 0.833 ns, with its failing ends by unit |
 | `scripts/excerpt.sh LOG RUN_DIR TEXT` | a short excerpt of a sign-off run, with its worst paths, for `runs/excerpts/` |
 
 Each stage writes a content stamp of its inputs and is redone only when one
@@ -208,14 +239,13 @@ signed off when one such run, from a clean checkout, passes.
 ## 4. Testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. For the 1.06 GHz base and then the 1.20 GHz grade it runs the sign-off
-command's lock, design, bench, coverage and mutants checks, the flow through
-placement with the floorplan check and its failing case, the equivalence of
-the placed netlist and the early sign-off of the placed DEF. The grade's flow
-first builds the base to its abstract, whose outline and pins it takes, and
-adds the spare check on the placed DEF with its bad case. For the grade's
-metal-only change it runs the same function checks on the patched sources
-and the early sign-off of the synthesized patch, since CI lays out no change.
-It ends with a line `N passed, M failed`. On the release 1.3 changes
-`.ci/run` ended `14 passed, 0 failed` in about 18 minutes (run `ci13a`, on
-commit 7307b7c, before the documents).
+needs. For the 1.06 GHz tapeout revision and then the 1.20 GHz grade it runs
+the sign-off command's lock, design, bench, coverage and mutants checks, the
+flow through placement with the floorplan check and its failing case, the
+spare check on the placed DEF with its bad case, the equivalence of the
+placed netlist and the early sign-off of the placed DEF. Both flows take
+release 1.0's outline and pins, so release 1.0's base is built to its
+abstract first. For the grade's metal-only change it runs the same function
+checks on the patched sources and the early sign-off of the synthesized
+patch, since CI lays out no change. It ends with a line `N passed, M
+failed`.
