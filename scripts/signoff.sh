@@ -59,14 +59,17 @@ signoff_level() {
 # ------------------------------------------------------------------
 # Layouts of release 1.0, which must rebuild byte for byte, and the
 # grade's of release 1.2. Release 1.0's base abstract gives the outline
-# and pins of the grade and the tapeout revision.
+# and pins of the grade and the tapeout revision, whose layouts of
+# release 1.4 the frozen check holds too.
 # ------------------------------------------------------------------
 
 step base-layout        make finish THREADS="$threads"
 step eco-layout         make eco THREADS="$threads"
 step fast-layout        make fast-finish THREADS="$threads"
-step frozen             make check-frozen
-step frozen-bad         make check-frozen-fails
+
+# Release 1.0's views, whose Liberty models the grade's view checks put in
+# place of the grade's own as their bad case
+step base-views         make views
 
 # ------------------------------------------------------------------
 # The tapeout revision of the 1.06 GHz base and its ECO, with the
@@ -76,6 +79,8 @@ step frozen-bad         make check-frozen-fails
 tapeout=build/sfd_tapeout/final.odb
 step tapeout-layout     make tapeout-finish THREADS="$threads"
 step tapeout-eco-layout make tapeout-eco THREADS="$threads"
+step frozen             make check-frozen
+step frozen-bad         make check-frozen-fails
 step final-timing       make -j 4 tapeout-timing tapeout-eco-timing THREADS=2
 step views              make tapeout-views
 step floorplan          make tapeout-check-floorplan

@@ -217,7 +217,7 @@ commands are listed below.
 | `make fast-TARGET` | `TARGET` for the 1.20 GHz grade, in `build/sfd_fast/` (`fast-finish`, `fast-timing`, `fast-views`, `fast-check-views`, `fast-check-floorplan`, `fast-checks`...) |
 | `signoff run signoff/sfd_fast.toml` | the whole sign-off of the 1.20 GHz grade |
 | `make fast-check-spares-placed`, `fast-check-spares`, `fast-check-spares-fails` | the grade's spare clusters on the placed DEF, on the final DEF against the placed one, and on a bad case |
-| `make check-frozen` | release 1.0's rebuilt layouts against its hashes, and the grade's against release 1.2's |
+| `make check-frozen` | release 1.0's rebuilt layouts against its hashes, the grade's against release 1.2's and the tapeout revisions' against release 1.4's |
 | `make fast-eco` | the grade's metal-only change in `build/sfd_fast_eco/`: patched sources, spares wired, changed nets routed, GDS and `doc/spares_fast_eco.png` |
 | `make fast-eco-synth`, `fast-eco-timing`, `fast-eco-equiv` | the patched RTL synthesized for equivalence and gate simulation, the change's final timing with the worst path through each changed net, and the own equivalence run |
 | `make fast-eco-check-masks`, `fast-eco-check-masks-fails` | the changed GDS against release 1.2's, layer by layer, and the bad case |
