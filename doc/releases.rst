@@ -11,10 +11,12 @@ JIRD-SFD releases
 
 This document lists the releases of the JIRD-SFD channel. A release is one
 commit, named by its tag, on which ``make signoff SIGNOFF_FLAGS=--release``
-and ``.ci/run`` both passed in a fresh clone. Tags ``v1.0`` to ``v1.3``
+and ``.ci/run`` both passed in a fresh clone. Tags ``v1.0`` to ``v1.4``
 name the release commits, and each release stays buildable from its tag.
 Every later release rebuilds the 1.06 GHz base and ECO layouts of release
-1.0 byte for byte.
+1.0 byte for byte. From release 1.4 they are no longer the signed-off
+levels ``sfd`` and ``sfd_eco``, and release 1.0's base gives the outline
+and pins of the levels that replace it.
 
 The releases are listed below with their levels, runs and records.
 
@@ -25,6 +27,7 @@ Release  Tag   Commit   Levels                                Sign-off  CI     R
 1.1      v1.1  9cb29b8  sfd, sfd_eco, sfd_fast                rel11     ci11   ``runs/015-release-1.1.rst``
 1.2      v1.2  a0e32e5  sfd, sfd_eco, sfd_fast                rel12     ci12   ``runs/017-release-1.2.rst``
 1.3      v1.3  0285143  sfd, sfd_eco, sfd_fast, sfd_fast_eco  rel13     ci13b  ``runs/019-release-1.3.rst``
+1.4      v1.4  911b935  sfd, sfd_eco, sfd_fast, sfd_fast_eco  rel14b    ci14b  ``runs/021-release-1.4.rst``
 =======  ====  =======  ====================================  ========  =====  ==============================
 
 2. Release 1.0
@@ -129,7 +132,27 @@ equal release 1.2's (``make fast-eco-check-masks``).
 ``runs/018-fast-metal-eco.rst``, excerpt
 ``runs/excerpts/feco1r-sfd_fast_eco.txt``).
 
-6. Limiting paths
+6. Release 1.4
+==============
+
+Release 1.4 replaces the 1.06 GHz base and ECO revisions with the tapeout
+revision (specification, section 17), at commit 911b935. Its memory
+wrappers gate their registers, 75 spare clusters stand by the grade's
+rule, the chains are ordered by clock net, ``scan_en`` is timed in shift,
+and logic with setup slack to spare moves up one threshold, in release
+1.0's die and on its pins. The cells' power fell from 22.27 to 17.23 mW
+in the base and from 22.70 to 17.67 mW in the ECO revision, and the
+block's from 161.34 and 161.77 mW to 156.27 and 156.71 mW (run 020). In a
+fresh clone, ``make signoff SIGNOFF_FLAGS=--release`` (run ``rel14b``)
+passed all 62 steps in 2 h 1 min with ``SIGNOFF PASS sfd: 29 passed``,
+``SIGNOFF PASS sfd_eco: 30 passed``, ``SIGNOFF PASS sfd_fast: 29 passed``
+and ``SIGNOFF PASS sfd_fast_eco: 30 passed``, every level with
+``--release``, and ``.ci/run`` (run ``ci14b``) ended ``16 passed, 0
+failed``. ``signoff/pending`` was empty. The record is
+``runs/021-release-1.4.rst``, with the excerpts
+``runs/excerpts/rel14b-*.txt``.
+
+7. Limiting paths
 =================
 
 The worst setup path of each layout that release 1.3 holds from the earlier

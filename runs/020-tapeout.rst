@@ -227,4 +227,7 @@ are clocked earlier against the mean arrival, which is the likely cause
 of the ECO's ``defect_ready`` path ending 6.2 ps below release 1.0's.
 Balancing the gated branches was not tried. The hold buffers fell to 5,391, not to the
 grade's 3,924. No clock gate was put on a macro's clock pin, so the
-memories' views keep their figure.
+memories' views keep their figure. The shift constraints that time
+``scan_en`` were tried with an early sign-off run (``make tapeout-early``:
+lock, placement, exceptions, constrained and sdc passed) only after the
+layout had been rebuilt with them, not before.

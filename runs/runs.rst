@@ -82,6 +82,10 @@ tape1r    020   complete sign-off   +5.07    0        +6.46   0         0    9,6
 tape2     020   tapeout layout      +15.30   0        +6.46   0         0    9,637     floor 15 ps; own checks and bad cases pass
 tape2r    020   complete sign-off   +15.30   0        +6.46   0         0    9,637     SIGNOFF PASS sfd, 28 passed, record written; cells 17.23 mW
 teco2r    020   complete sign-off   +8.70    0        +6.30   0         0    9,656     SIGNOFF PASS sfd_eco, 29 passed, record written; cells 17.67 mW
+rel14     021   stopped             \-       \-       \-      \-        \-   \-        two view bad cases lacked release 1.0's Liberty; commit 19a672a
+ci14      021   ``.ci/run``         \-       \-       \-      \-        \-   \-        16 passed, 0 failed on commit 19a672a
+rel14b    021   ``make signoff``    +15.30   0        +6.46   0         0    9,637     release 1.4: 62 steps pass, four levels SIGNOFF PASS
+ci14b     021   ``.ci/run``         \-       \-       \-      \-        \-   \-        16 passed, 0 failed on commit 911b935, 19 min 33 s
 ========  ====  ==================  =======  =======  ======  ========  ===  ========  ======================================================
 
 Each run's record is ``runs/NNN-*.rst`` with the number in the second

@@ -31,16 +31,19 @@ version and the step it runs, in [tools/README.rst](tools/README.rst).
 
 ## 1. Status
 
-**Release 1.4 is prepared.** The 1.06 GHz base and ECO revisions are
-the tapeout revision (specification section 17): gated memory wrappers,
-75 spare clusters, chains ordered by clock net, `scan_en` timed in
-shift, and a threshold stage for leakage, in release 1.0's die and on its
-pins. `signoff run signoff/sfd.toml --record` (run `tape2r`) ended
-`SIGNOFF PASS sfd: 28 passed` and the ECO revision's (run `teco2r`)
-`SIGNOFF PASS sfd_eco: 29 passed`, with the cells' power at 17.23 and
-17.67 mW against 18.48 and 18.84 mW and the block at 156.3 and 156.7 mW
-against 158.0 mW (record [runs/020-tapeout.rst](runs/020-tapeout.rst)).
-The release run of this commit is not yet made.
+**Release 1.4 is signed off at commit 911b935.** The 1.06 GHz base and
+ECO revisions are now the tapeout revision (specification section 17):
+gated memory wrappers, 75 spare clusters, chains ordered by clock net,
+`scan_en` timed in shift and a threshold stage for leakage, in release
+1.0's die and on its pins. The cells' power is 17.23 and 17.67 mW against
+targets of 18.48 and 18.84 mW, and the block draws 156.3 and 156.7 mW
+against 158.0 mW (run 020). In a fresh clone of that commit, `make signoff
+SIGNOFF_FLAGS=--release` (run `rel14b`) passed all 62 steps with
+`SIGNOFF PASS sfd: 29 passed`, `SIGNOFF PASS sfd_eco: 30 passed`,
+`SIGNOFF PASS sfd_fast: 29 passed` and `SIGNOFF PASS sfd_fast_eco: 30
+passed`, and `.ci/run` (run `ci14b`) ended `16 passed, 0 failed` (record
+[runs/021-release-1.4.rst](runs/021-release-1.4.rst)). `signoff/pending`
+is empty.
 
 The targets are compared below with the levels of release 1.4. The 1.06 GHz
 tapeout base is measured by the sign-off run `tape2r` and the project's own
@@ -77,16 +80,7 @@ layout (run `fast4`), and the grade's metal-only change by `feco1r` and
 | ECO cells added or moved | <= 2% | 0.48% (257 added, 0 moved) | teco2, own check-eco | no ECO of the grade | | 0 added, 0 moved, 0 resized; 27 nets rerouted | feco1r (frozen) |
 | ECO setup / hold slack | >= 0 | +8.70 / +6.30 ps | teco2r | | | +50.39 / +6.12 ps | feco1r |
 
-**Release 1.3 is signed off at commit 0285143.** In a fresh clone of that
-commit, `make signoff SIGNOFF_FLAGS=--release` (run `rel13`) passed all 52
-steps with `SIGNOFF PASS sfd: 29 passed`, `SIGNOFF PASS sfd_eco: 30 passed`,
-`SIGNOFF PASS sfd_fast: 29 passed` and
-`SIGNOFF PASS sfd_fast_eco: 30 passed`, and `.ci/run` (run `ci13b`) ended
-`14 passed, 0 failed` (record
-[runs/019-release-1.3.rst](runs/019-release-1.3.rst)). `signoff/pending` was
-empty on that commit.
-
-Releases 1.0 to 1.3, with their commits, runs and records, are listed in
+Releases 1.0 to 1.4, with their commits, runs and records, are listed in
 [doc/releases.rst](doc/releases.rst).
 
 ## 2. Open items and known weaknesses
@@ -201,7 +195,7 @@ commands are listed below.
 
 | Command | Result |
 |---|---|
-| `make signoff` | every level from a clean build (release 1.0's base and ECO, checked byte for byte, whose base abstract gives the outline; the 1.06 GHz tapeout revision and its ECO; the 1.20 GHz grade, checked against release 1.2, and its metal-only change), their own checks, and the four sign-off runs (about three hours) |
+| `make signoff` | every level from a clean build (release 1.0's base and ECO, checked byte for byte, whose base abstract gives the outline; the 1.06 GHz tapeout revision and its ECO; the 1.20 GHz grade, checked against release 1.2, and its metal-only change), their own checks, and the four sign-off runs, two at a time (about two hours) |
 | `make tapeout-finish` | synthesis to GDS of the 1.06 GHz tapeout revision, with `doc/layout.png` and `doc/spares.png`, in `build/sfd_tapeout/` |
 | `make tapeout-timing` | its final timing of each mode and corner, as sign-off times it |
 | `make tapeout-eco tapeout-check-eco` | its ECO revision in `build/eco_tapeout/` and the ECO's own limits |
