@@ -1538,3 +1538,294 @@ The worst setup paths are the column engine's twiddle stage in the base
 and ``defect_ready`` into the record queue's occupancy count in the ECO,
 under the 470 ps budget, where the queue's gates are clocked earlier than
 in release 1.0.
+
+18. Square derivative
+=====================
+
+The derivative ``sfd_sq`` is the tapeout revision's 1.06 GHz base
+(section 17) laid out in a square outline, for a second inspection ASIC
+that places its detector channels in square slots. Its function and
+netlist are the base's. Its floorplan, pins, power grid, clock tree,
+scan chains and spares are designed anew for the square.
+
+18.1 Scope
+----------
+
+The following table sets the derivative's inputs against the tapeout
+base's.
+
+===============  =====================================  ================================================
+Item             Tapeout base (``sfd``)                 Square derivative (``sfd_sq``)
+===============  =====================================  ================================================
+RTL              ``rtl/``                               the same files, unchanged
+Description      ``design.json``, define                the same
+                 ``SFD_GATED_WRAPPERS``
+Constraints      ``func.sdc``, ``shift_tapeout.sdc``    the same
+Layout settings  ``flow/tapeout.tcl``                   ``flow/square.tcl``, over ``flow/tapeout.tcl``
+Outline, pins    release 1.0's die (263.52 x 131.76     a square sized at 52%, pins by interface
+                 um) and pins, from its abstract
+Sign-off         ``signoff/sfd.toml``                   ``signoff/sfd_sq.toml``
+ECO revision     ``sfd_eco``                            none
+===============  =====================================  ================================================
+
+Ports, clocks, modes, port budgets, the testbench and the targets are
+the base's. A second synthesis of the derivative's description must give
+the base's netlist byte for byte (``make square-check-square-netlist``).
+Chains, hold repair and ``scan_en`` follow section 17.3, and spares the
+rule of section 16.7 with the count that the square gives. The capture span move belongs to the first chip's
+top, so there is no ECO revision or provision. The ECO shift and the
+north keep-out are zero, the spare rule has no north-band exclusion, and
+the threshold stage judges slack on ``constraints/func.sdc``.
+
+The targets are listed below. Skew, SLVT share, outline and the cells'
+power (``scripts/cells_power.py``) are measured by the project's own
+checks. The die, the throughput and the block power are locked goals.
+
+=========================================  ===========================================================
+Target                                     Required
+=========================================  ===========================================================
+Setup at SS with OCV, func and shift       at least 0 at 943 ps, uncertainty 30 ps (clk_core), 35 ps
+                                           (clk_pix)
+Hold at FF, both modes                     at least 0, uncertainty 8 ps
+Port budgets                               pixel 560 ps, defect and capture 380 ps, 3 ns in shift
+Skew per domain                            at most 80 ps
+SLVT share                                 at most 25% of the cells
+Outline                                    square, starting utilization 52 +/- 0.5% of the core
+Die (locked goal)                          33,850 to 35,180 um2
+Routing, DRC, LVS, antennas                M1 to M7, no violation
+Static IR drop                             at most 3% per rail, 3 mW per 256x64, 2 mW per other memory
+``scan_en`` in shift                       timed, slack at least 0
+Throughput (locked goal)                   at most 2,048 cycles per tile
+Block power at SS, workload (locked goal)  at most 158.0 mW
+Cells' power                               at most 18.48 mW
+=========================================  ===========================================================
+
+18.2 Outline
+------------
+
+The die is sized from the count that the floorplan check divides by the
+core area: the standard cells, each plain flop at the area of the scan
+flop that replaces it, and the memories. The derivation follows, with
+the figures of the floorplan's log.
+
+====================  ===============================  ===============================
+Step                  Derivation                       Value
+====================  ===============================  ===============================
+Cells with scan       flops at their scan flop's area  8,621.2 um2
+Memories              20 macros                        8,880.1 um2
+Count                 sum                              17,501.4 um2
+Core needed           17,501.4 / 0.52                  33,656.5 um2
+Square core side      sqrt(33,656.5)                   183.457 um
+Core height           679 rows of 0.270 um             183.330 um
+Core width            3,395 sites of 0.054 um          183.330 um
+Die                   core plus 1.080 um on each side  185.490 x 185.490 um, 34,406.5 um2
+Starting utilization  17,501.4 / 33,609.9              52.07% of the core
+====================  ===============================  ===============================
+
+The core side is rounded to the nearest whole row. The flow's die
+formula for 2:1, H = (6m + sqrt(4m^2 + 8A)) / 4 with core area A and
+margin m, takes the square case H = sqrt(A) + 2m at an aspect ratio of
+1.0, which no released level sets. The die goal's bounds of 33,850 and
+35,180 um2 correspond to about 52.9% and 50.9% of their cores. The
+floorplan check holds die and core to a square within one row pitch.
+
+18.3 Floorplan by region
+------------------------
+
+Data flows from west to east in three bands, whose widths are set from
+each unit's measured area at one common density of 52%. The areas come
+from the tapeout base's netlist, with every plain flop at the area of
+its scan flop. The tracker and the record queue, band 4 of the 2:1
+floorplan, join band 3.
+
+====  ===================  ============  ========  =========  ===============
+Band  Unit                 Cells with    Memories  Width at   Span
+                           scan um2      um2       52% um     x um
+====  ===================  ============  ========  =========  ===============
+1     ``u_pixel_in``       539.6
+      ``u_config``         431.1
+      ``u_reset``          4.2
+      ``u_strip``          549.0         5,617.9
+      Band 1               1,523.9       5,617.9   74.92      1.08 to 75.97
+2     ``u_capture``        198.6
+      ``u_row``            1,514.7
+      ``u_detector``       748.5
+      ``u_sequencer``      290.5
+      Band 2               2,752.4       0.0       28.87      75.97 to 104.84
+3     ``u_transpose_a``    406.7         1,123.6
+      ``u_transpose_b``    407.1         1,123.6
+      ``u_column``         2,371.3
+      ``u_tracker``        679.3         912.9
+      ``u_queue``          461.2         102.1
+      Band 3               4,325.5       3,262.2   79.59      104.84 to 184.41
+\-    top module           19.4
+====  ===================  ============  ========  =========  ===============
+
+A band's width at 52% is its area divided by 0.52 and by the core height
+of 183.330 um. The bands share the core width in proportion to their
+areas, which puts each span within 0.05 um of that width, and the top
+module's cells belong to no band. The pixel input and configuration
+logic keep a strip of rows by the west pins, and the column engine lies
+between the transposes.
+
+The capture span starts at 0.345 of the die width and runs from x 63.99
+to 113.99 um (50 um), free of memories and their halos over the full
+height. Its first stage is placed in the 5 um of rows by the south edge
+and its second in the 5 um by the north edge, with the row engine and
+the detector in the rows between. Placement is not fenced by band, so
+the span overlaps bands 1 to 3.
+
+18.4 Macros and pin channels
+----------------------------
+
+Every memory stands upright in a facing pair, with its pins towards the
+logic channel that it shares with its partner, and keeps a 2.0 um halo.
+The memories measure 16.72 x 42.0 um (fakeram_256x64), 8.36 x 33.6 um
+(fakeregfile_128x64), 8.36 x 42.0 um (fakeram7_256x32) and 6.08 x 16.8 um
+(fakeregfile_32x46). In rows along the south and north edges, as in the
+2:1 die, the strip pairs, the capture span and the transpose pairs would
+need about 209 um of each edge against 183.3 um, so the square uses its
+height:
+
+- The strip buffer is two stacks of two facing pairs, 15.0 um in from
+  the west core edge by the south-west and north-west corners.
+- Transposes A (south) and B (north) are two facing pairs each, side by
+  side and flush with the east core edge.
+- The tracker pair stands 37.0 um above the south core edge and the mask
+  and queue pair 37.0 um below the north core edge, both flush east, so
+  that the 3.4 um gaps to the transposes lie within the halos. A single
+  row there could not hold a spare cluster. The 33.7 um of rows between
+  the tracker and the mask hold the record queue's logic.
+
+The placement, read from the floorplan's log, is listed below by pair.
+The first macro of a pair is MY and the second R0, x and y give the
+lower-left corners, and a channel runs over the common height of its
+pair.
+
+=========================  ==================  ======  ======  =======  ================  =====
+Pair                       Master              MY x    R0 x    y        Channel x         Width
+                                               um      um      um       um                um
+=========================  ==================  ======  ======  =======  ================  =====
+Strip banks 0 and 1        fakeram_256x64      16.09   43.85   1.10     32.81 to 43.85    11.0
+Strip banks 2 and 3        fakeram_256x64      16.09   43.85   43.25    32.81 to 43.85    11.0
+Strip banks 6 and 7        fakeram_256x64      16.09   43.85   100.22   32.81 to 43.85    11.0
+Strip banks 4 and 5        fakeram_256x64      16.09   43.85   142.37   32.81 to 43.85    11.0
+Transpose A, banks 0, 1    fakeregfile_128x64  122.85  145.21  1.10     131.21 to 145.21  14.0
+Transpose A, banks 2, 3    fakeregfile_128x64  153.63  175.99  1.10     161.99 to 175.99  14.0
+Transpose B, banks 0, 1    fakeregfile_128x64  122.85  145.21  150.77   131.21 to 145.21  14.0
+Transpose B, banks 2, 3    fakeregfile_128x64  153.63  175.99  150.77   161.99 to 175.99  14.0
+Tracker averages 0 and 1   fakeregfile_128x64  153.68  176.04  38.11    162.04 to 176.04  14.0
+Mask and record queue      fakeram7_256x32,    157.95  178.31  105.41,  166.31 to 178.31  12.0
+                           fakeregfile_32x46                   130.61
+=========================  ==================  ======  ======  =======  ================  =====
+
+18.5 Pins
+---------
+
+Pins stand on every fourth track of their edge's layer, 0.192 um apart.
+No pin stands in front of a memory that lies within 2.0 um of the edge,
+nor within 2.0 um beyond its ends. Each group takes the run of free
+slots nearest its centre, given as a share of the edge. The positions below are pin centres along the edge, read
+from the floorplan's DEF.
+
+==========================================  =====  =====  ====  =====================  ==========
+Interface                                   Edge   Layer  Pins  Span um                Centre
+==========================================  =====  =====  ====  =====================  ==========
+Pixel stream, clk_pix, rst_pix_n, chain 15  west   M4     72    y 85.836 to 99.468     0.50
+Defect stream, ``scan_en``                  east   M4     67    y 82.572 to 95.628     0.48
+Scan chains 0 to 14                         east   M4     30    y 73.740 to 128.460    by chain
+clk_core, rst_core_n                        south  M5     2     x 114.060, 114.252     0.615
+Capture in (``cap_in_*``)                   south  M5     257   x 64.140 to 113.292    from 0.345
+Capture out (``cap_out_*``)                 north  M5     257   x 64.140 to 113.292    from 0.345
+==========================================  =====  =====  ====  =====================  ==========
+
+The east edge is free of memories only between y 73.7 and 128.6 um. The
+chains are placed first, each in the free slots nearest the middle of
+its stripe of rows, so chains 0 to 5 and 10 to 14 crowd the ends of that
+range. The defect group is centred at 89.04 um, between the tracker pair
+(top at 71.71 um) and the mask pair (bottom at 105.41 um), and chain 7's
+pins (y 92.556 and 92.748 um) stand among its pins. Bit i of the capture
+bus has the same x on both edges, the data bits from 64.140 to
+113.100 um and the valid bits at 113.292 um. clk_core and rst_core_n
+stand between the capture span and transpose A (x 122.85 um). The supply
+pins are the M7 straps.
+
+18.6 Distances
+--------------
+
+The capture bus crosses the die's height between its two stages, 185.49
+um in the square against 131.76 um in the 2:1 die. The west-to-east
+paths are shorter, since the die width falls from 263.52 to 185.49 um,
+by about 30%. The RTL is unchanged, so the unit boundaries are the
+base's. The buses below run between bands and can span 80 um or more in
+the square. As read from the RTL, each leaves a register at one end and
+reaches a register at the other, as section 11 requires.
+
+=================================  ===================  ==============================================
+Bus                                Launched in          Captured in, through
+=================================  ===================  ==============================================
+Strip read request                 row engine           strip wrappers' registers, the bank select
+Strip read data                    strip buffer         row engine's ``beat_q``, its shift select
+Transpose requests and write data  row, column engines  transposes' port registers
+Transpose read data (``rd_data``)  transposes           engines' ``in_re_q``, ``in_im_q``, input select
+Residuals (``res_*``)              row engine           detector's input registers
+Records (``push_*``)               detector             record queue's registers, the acceptance test
+=================================  ===================  ==============================================
+
+At the record queue ``push_valid`` passes the acceptance test against
+the occupancy count before it reaches the gates' enables, so that path
+carries the test over the distance from the detector to the east edge.
+The capture bus keeps exactly its two stages, one by each edge.
+
+18.7 Power grid
+---------------
+
+The grid is the tapeout base's (``flow/settings.tcl``). VDD and VSS run
+as M1 and M2 rails 0.018 um wide along the rows and as the straps below,
+of which the M7 straps are the block's supply pins.
+
+====================  ==========  =====  =======  =====  ======
+Straps                Direction   Width  Spacing  Pitch  Offset
+                                  um     um       um     um
+====================  ==========  =====  =======  =====  ======
+M5                    vertical    0.120  0.072    5.4    0.300
+M6                    horizontal  0.288  0.096    5.4    0.513
+M7, supply pins       vertical    0.544  0.544    10.8   8.0
+M5 over each memory   vertical    0.216  0.072    1.35   0.6
+====================  ==========  =====  =======  =====  ======
+
+A VDD and a VSS strap of M7 must stand wholly over every memory, the
+ones narrower than the 10.8 um pitch included, so that its current
+reaches the supply pins without running along M6. In run 005 the record
+queue's register file, with no M7 pair above it, drew a drop of 7.11% on
+VDD. The floorplan check holds every memory to this rule. The static
+drop must stay within 3% per rail at SS, with the memory power of
+section 13.
+
+18.8 Clock tree
+---------------
+
+Each domain has one tree from its pin, with a skew of at most 80 ps at
+the registers. In the tapeout base the 51 wrapper gates of section 17.2
+raised the skew at sign-off from 35.0 to 56.1 ps (section 17.6). The
+derivative builds its trees in four steps:
+
+1. The 31 clock pins of the 20 memories are taken off the clock nets.
+2. Each of the 307 clock gates (ICG cells, 51 of them the memory
+   wrappers') is moved to the centre of the clock pins that it drives,
+   and the placement is legalized, so that its branch starts by its
+   registers.
+3. The builder makes one tree per domain with the base's skew and slew
+   targets, and clusters at most 15 sinks within 30 um.
+4. Each memory's clock pins rejoin the tree through a BUFx12f buffer of
+   their own, fed from the input of the nearest leaf driver. Each such
+   buffer hangs from a tree net that feeds no other memory's buffer.
+
+Skew, insertion delay and hold buffers are set against the tapeout
+base's in section 18.9.
+
+18.9 Results
+------------
+
+The derivative's figures, set against the tapeout base's, are taken from
+its sign-off run and from the project's own checks on the same layout.
