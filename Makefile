@@ -34,6 +34,19 @@ SIGNOFF_CONFIG := signoff/sfd.toml
 PICTURE        := doc/layout.png
 SPARE_PICTURE  := doc/spares.png
 PLACE_FILES    := flow/spares.tcl flow/spare_settings.tcl
+else ifeq ($(GRADE),square)
+DESIGN         := design.json
+BUILD          := build/sfd_sq
+FUNC_SDC       := constraints/func.sdc
+SHIFT_SDC      := constraints/shift_tapeout.sdc
+GRADE_SETTINGS := flow/square.tcl
+GRADE_INCLUDES := flow/tapeout.tcl
+SYNTH_BARRED   :=
+OUTLINE_LEF    :=
+SIGNOFF_CONFIG := signoff/sfd_sq.toml
+PICTURE        := doc/layout_sq.png
+SPARE_PICTURE  := doc/spares_sq.png
+PLACE_FILES    := flow/spares.tcl flow/spare_settings.tcl
 else ifeq ($(GRADE),base)
 DESIGN         := design_release10.json
 BUILD          := build/sfd
@@ -47,7 +60,7 @@ PICTURE        := build/sfd/layout.png
 SPARE_PICTURE  :=
 PLACE_FILES    :=
 else
-$(error GRADE is base, fast or tapeout, not $(GRADE))
+$(error GRADE is base, fast, tapeout or square, not $(GRADE))
 endif
 
 TOP       := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["top"])' 2>/dev/null)
@@ -74,7 +87,7 @@ open_script = start=$$(date +%s); \
 
 SDC_FILES  := $(FUNC_SDC) $(SHIFT_SDC) $(addprefix constraints/,func_mode.sdc shift_mode.sdc clocks.sdc pixel.sdc \
                 defect.sdc capture.sdc scan.sdc crossings.sdc)
-FLOW_FILES := flow/settings.tcl flow/measure.tcl flow/report.tcl flow/vt.tcl $(GRADE_SETTINGS) $(TOOL_FILES)
+FLOW_FILES := flow/settings.tcl flow/measure.tcl flow/report.tcl flow/vt.tcl $(GRADE_SETTINGS) $(GRADE_INCLUDES) $(TOOL_FILES)
 STAMP      := scripts/stamp.sh
 
 fast-%:
@@ -82,6 +95,9 @@ fast-%:
 
 tapeout-%:
 	$(MAKE) GRADE=tapeout $*
+
+square-%:
+	$(MAKE) GRADE=square $*
 
 .PHONY: synth floorplan place cts route repair finish ci-flow early check-floorplan check-floorplan-fails FORCE
 
@@ -100,8 +116,29 @@ finish:    $(BUILD)/final.gds $(PICTURE) $(SPARE_PICTURE)
 $(BUILD)/synth.stamp: FORCE
 	@$(STAMP) $@ $(DESIGN) $(RTL_FILES) tools/synth.tcl $(SDC_FILES) /opt/signoff/sdc.tcl $(TOOL_FILES) -- $(TOP) $(SYNTH_VERSION) $(if $(SYNTH_BARRED),'$(SYNTH_BARRED)')
 
+ifeq ($(GRADE),square)
+
+# The square derivative takes the tapeout base's netlist. It is copied
+# only when its content differs, and check-square-netlist synthesizes
+# the derivative's own description to show that the two are equal.
+$(BUILD)/synth.v: FORCE
+	$(MAKE) GRADE=tapeout synth
+	@mkdir -p $(@D)
+	@cmp -s build/sfd_tapeout/synth.v $@ || cp build/sfd_tapeout/synth.v $@
+
+.PHONY: check-square-netlist
+check-square-netlist: $(BUILD)/synth.v
+	@mkdir -p $(BUILD)/resynth
+	$(call synthesize,$(BUILD)/resynth)
+	@cmp $(BUILD)/resynth/synth.v build/sfd_tapeout/synth.v && \
+	  echo "pass  the square derivative's description synthesizes to the tapeout base's netlist, byte for byte ($$(sha256sum $(BUILD)/resynth/synth.v | cut -c1-12))"
+
+else
+
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	$(call synthesize,$(BUILD))
+
+endif
 
 # ------------------------------------------------------------------
 # Floorplan, power grid and scan flops
@@ -199,7 +236,7 @@ $(BUILD)/trimmed.odb: $(BUILD)/trim.stamp
 # between the domains in shift, and their trimmed layouts are repaired
 # once more on the shift constraints. Release 1.0's base finishes from
 # its functional trim alone.
-ifneq ($(filter fast tapeout,$(GRADE)),)
+ifneq ($(filter fast tapeout square,$(GRADE)),)
 FINISH_INPUT := $(BUILD)/trimmed_shift.odb
 
 $(BUILD)/trimmed_spef.stamp: $(BUILD)/trimmed.odb FORCE
@@ -223,9 +260,9 @@ endif
 # Leakage, on the parasitics that sign-off extracts
 # ------------------------------------------------------------------
 
-# The tapeout revision moves logic cells with setup slack to spare up
-# one threshold before fill
-ifeq ($(GRADE),tapeout)
+# The tapeout revision and its square derivative move logic cells with
+# setup slack to spare up one threshold before fill
+ifneq ($(filter tapeout square,$(GRADE)),)
 FINISH_INPUT := $(BUILD)/leakage.odb
 
 $(BUILD)/trimmed_shift_spef.stamp: $(BUILD)/trimmed_shift.odb FORCE
@@ -297,6 +334,15 @@ TIMING_REPORTS = $(foreach mode,func shift,$(foreach corner,SS FF,$(1)/timing/$(
 timing: $(call TIMING_REPORTS,$(BUILD))
 	@for report in $^; do echo "$$report: $$(sed -n 2p $$report)"; done
 
+# Worst setup slack at SS by capturing unit, on sign-off's extraction
+.PHONY: unit-slack
+unit-slack: $(BUILD)/timing/unit_slack_SS.txt
+	@cat $<
+
+$(BUILD)/timing/unit_slack_SS.txt: $(BUILD)/final.spef scripts/unit_slack.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	$(call open_script,unit_slack,scripts/unit_slack.tcl,SFD_TIMING_DEF=$(BUILD)/final.def SFD_TIMING_SPEF=$(BUILD)/final.spef SFD_TIMING_REPORT=$@)
+
 # The base layout timed at the 1.20 GHz grade's clock, with its failing
 # ends by unit
 .PHONY: timing-at-fast
@@ -323,6 +369,17 @@ check-floorplan-fails: $(BUILD)/placed.odb
 	@$(call expect_failure,floorplan,$(call layout_check,check_bad_pin,scripts/check_floorplan.tcl,$(BUILD)/bad_pin.odb),$(BUILD)/check_bad_pin.log,^floorplan check: 1 misses)
 	@grep -q '^MISS  [0-9]* pins of $(notdir $(OUTLINE_LEF)), 1 moved or reshaped defect_valid,' $(BUILD)/check_bad_pin.log || \
 	  { echo "the floorplan check missed the moved pin"; exit 1; }
+
+else ifeq ($(GRADE),square)
+
+# The check must fail on a layout whose die is widened off the square
+# and the target utilization, and whose queue memory has moved from
+# under its M7 pair
+check-floorplan-fails: $(BUILD)/placed.odb
+	$(call layout,bad_square,tests/cases/bad_square.tcl)
+	@$(call expect_failure,floorplan,$(call layout_check,check_bad_square,scripts/check_floorplan.tcl,$(BUILD)/bad_square.odb),$(BUILD)/check_bad_square.log,^floorplan check: [0-9]+ misses)
+	@for miss in '^MISS  outline .*, square' '^MISS  starting utilization' '^MISS  an M7 VDD and VSS strap over every memory'; do \
+	  grep -q "$$miss" $(BUILD)/check_bad_square.log || { echo "the floorplan check missed: $$miss"; exit 1; }; done
 
 else
 

@@ -153,10 +153,11 @@ check-frozen-fails:
 	@grep -E "^(pass|MISS)" $(FROZEN_BAD)/check.log
 
 # ------------------------------------------------------------------
-# Spare cell clusters of the 1.20 GHz grade and the tapeout revision
+# Spare cell clusters of the 1.20 GHz grade, the tapeout revision and
+# its square derivative
 # ------------------------------------------------------------------
 
-ifneq ($(filter fast tapeout,$(GRADE)),)
+ifneq ($(filter fast tapeout square,$(GRADE)),)
 
 .PHONY: check-spares-placed check-spares check-spares-fails
 

@@ -52,7 +52,47 @@ puts "cts: [llength $memory_pins] memory clock pins taken off the clock nets"
 # Trees
 # ------------------------------------------------------------------
 
-clock_tree_synthesis -max_skew $tree_skew -max_slew $tree_sink_slew
+# Each clock gate stands at the centre of the clock pins that it drives,
+# so that its branch starts where its registers are
+if {$gates_by_sinks} {
+  set moved 0
+  set travel 0.0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {$iterm eq $output || ![$iterm isInputSignal]} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+    if {!$count} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {round($sum_x / $count - [$box getDX] / 2.0)}]
+    set y [expr {round($sum_y / $count - [$box getDY] / 2.0)}]
+    set travel [expr {$travel + abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    $inst setLocation $x $y
+    incr moved
+  }
+  detailed_placement
+  puts [format "cts: %d clock gates moved to the centre of their registers, %.1f um on average" \
+    $moved [expr {$moved ? $travel / $moved / [$block getDbUnitsPerMicron] : 0.0}]]
+}
+
+clock_tree_synthesis -max_skew $tree_skew -max_slew $tree_sink_slew {*}$tree_options
 set tree_seconds [expr {[clock seconds] - $stage_start}]
 
 # ------------------------------------------------------------------
@@ -116,6 +156,7 @@ foreach entry $memory_pins {
 
 set memory_buffer [[ord::get_db] findMaster $memory_clock_buffer]
 set copies 0
+set fed {}
 dict for {memory entries} $memories {
   lassign [lindex $entries 0] iterm old_net
   set root [$old_net getName]
@@ -131,11 +172,18 @@ dict for {memory entries} $memories {
   foreach driver $leaves($root) {
     lassign [$driver getLocation] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$memory_buffers_apart && [dict exists $fed [input_net $driver]]} {
+      continue
+    }
     if {$distance < $best_distance} {
       set best $driver
       set best_distance $distance
     }
   }
+  if {$best eq ""} {
+    error "no leaf driver of $root is left for the memory $memory"
+  }
+  dict set fed [input_net $best] 1
 
   set copy [odb::dbInst_create $block $memory_buffer clkbuf_memory_${copies}_$root]
   set net  [odb::dbNet_create $block clknet_memory_${copies}_$root]

@@ -116,7 +116,7 @@ if {[dict size $unplaced_units]} {
 # instances, in name order.
 set candidates {}
 set row_count {}
-foreach row $macro_rows {
+foreach row [concat $macro_rows $macro_columns] {
   foreach {master_name pattern} [lindex $row 3] {
     set key [list $master_name $pattern]
     dict incr row_count $key
@@ -135,8 +135,11 @@ foreach row $macro_rows {
 
 set claimed {}
 set row_macros {}
-foreach row $macro_rows {
-  lassign $row band edge align items
+set column_macros {}
+set row_total [llength $macro_rows]
+set group_index 0
+foreach row [concat $macro_rows $macro_columns] {
+  lassign $row band edge align items x_offset y_offset
   set members {}
   foreach {master_name pattern} $items {
     set key [list $master_name $pattern]
@@ -153,7 +156,12 @@ foreach row $macro_rows {
     }
     lappend members {*}$taken
   }
-  lappend row_macros [list $band $edge $align $members]
+  if {$group_index < $row_total} {
+    lappend row_macros [list $band $edge $align $members]
+  } else {
+    lappend column_macros [list $band $edge $align $members $x_offset $y_offset]
+  }
+  incr group_index
 }
 
 foreach inst [$block getInsts] {
@@ -172,7 +180,10 @@ foreach inst [$block getInsts] {
 # that fits an existing outline takes the die of its abstract instead.
 set core_need [expr {($scan_area + $macro_area) / $target_utilization}]
 set margin $core_margin
-if {$outline_lef eq ""} {
+if {$outline_lef eq "" && $aspect_ratio == 1.0} {
+  # A square die: H - 2m = sqrt(A)
+  set height [expr {sqrt($core_need) + 2.0 * $margin}]
+} elseif {$outline_lef eq ""} {
   set height [expr {(6.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_need)) / 4.0}]
 } else {
   lassign [lef_outline $outline_lef] outline_width height outline_pins
@@ -206,6 +217,11 @@ puts "floorplan: core needed ([format %.1f $scan_area] + [format %.1f $macro_are
 puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, core [format %.3f [expr {$core_x1 - $core_x0}]] x [format %.3f [expr {$core_y1 - $core_y0}]] um"
 set start_utilization [expr {($scan_area + $macro_area) / $core_area}]
 odb::dbDoubleProperty_create $block start_utilization $start_utilization
+# A square outline records the count too, so that its check divides it
+# by the core that it finds
+if {$aspect_ratio == 1.0} {
+  odb::dbDoubleProperty_create $block start_area [expr {$scan_area + $macro_area}]
+}
 puts "floorplan: utilization [format %.2f [expr {100.0 * $start_utilization}]]% with scan"
 
 # ------------------------------------------------------------------
@@ -397,6 +413,60 @@ foreach row $row_macros {
       set x [expr {$x + $macro_gap}]
     }
     incr index
+  }
+}
+
+# Macro columns: facing pairs side by side as in a row, and each further
+# pair stacked on the last, from the south or north edge of the core at
+# y_offset and from its west or east edge at x_offset
+foreach column $column_macros {
+  lassign $column band edge align members x_offset y_offset
+  set pairs {}
+  for {set index 0} {$index < [llength $members]} {incr index 2} {
+    lappend pairs [lrange $members $index [expr {$index + 1}]]
+  }
+  if {$edge eq "south"} {
+    set level [expr {$core_y0 + $y_offset}]
+  } else {
+    set level [expr {$core_y1 - $y_offset}]
+  }
+  foreach pair $pairs {
+    set width [expr {[row_width $pair] - 2.0 * $halo}]
+    if {$align eq "west"} {
+      set x [expr {$core_x0 + $x_offset}]
+    } else {
+      set x [expr {$core_x1 - $x_offset - $width}]
+    }
+    set next $level
+    set index 0
+    foreach name $pair {
+      if {$align eq "west"} {
+        set x [expr {$core_x0 + ceil(($x - $core_x0) / $site_width - 1e-6) * $site_width}]
+      } else {
+        set x [expr {$core_x0 + floor(($x - $core_x0) / $site_width + 1e-6) * $site_width}]
+      }
+      set master [[$block findInst $name] getMaster]
+      set macro_width  [um [$master getWidth]]
+      set macro_height [um [$master getHeight]]
+      if {$edge eq "south"} {
+        set y [expr {$level + [pin_track_shift $master $level 1]}]
+        set next [expr {max($next, $y + $macro_height + $macro_gap)}]
+      } else {
+        set y [expr {$level - $macro_height}]
+        set y [expr {$y + [pin_track_shift $master $y 0]}]
+        set next [expr {min($next, $y - $macro_gap)}]
+      }
+      set paired [expr {$index == 0 && [llength $pair] == 2}]
+      set orient [expr {$paired ? "MY" : "R0"}]
+      place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+      puts [format "floorplan: %-44s %-18s %-3s at %7.2f %7.2f" $name [$master getName] $orient $x $y]
+      set x [expr {$x + $macro_width}]
+      if {$paired} {
+        set x [expr {$x + [dict get $pin_channel [$master getName]]}]
+      }
+      incr index
+    }
+    set level $next
   }
 }
 

@@ -77,13 +77,24 @@ if {[llength $faults]} {
 set die_height [expr {[[$block getDieArea] yMax] / double([$block getDbUnitsPerMicron])}]
 set strip_x0 [[odb::dbDoubleProperty_find $block capture_x0] getValue]
 set strip_x1 [expr {[[odb::dbDoubleProperty_find $block capture_x1] getValue] + $eco_shift}]
-set free 0
-foreach layer {M4 M6} {
-  set count [free_tracks $block $layer $strip_x0 [expr {$die_height - $north_keepout}] $strip_x1 $die_height]
-  puts "pdn: $count free $layer tracks in the north strip"
-  incr free $count
+if {$north_keepout > 0} {
+  set free 0
+  foreach layer {M4 M6} {
+    set count [free_tracks $block $layer $strip_x0 [expr {$die_height - $north_keepout}] $strip_x1 $die_height]
+    puts "pdn: $count free $layer tracks in the north strip"
+    incr free $count
+  }
+  puts "pdn: $free free tracks for the $free_track_need nets of the moved capture span"
+} else {
+  # A level without the move counts the tracks that cross the span from
+  # west to east over the core's height
+  set core [$block getCoreArea]
+  set dbu  [$block getDbUnitsPerMicron]
+  foreach layer {M4 M6} {
+    set count [free_tracks $block $layer $strip_x0 [expr {[$core yMin] / double($dbu)}] $strip_x1 [expr {[$core yMax] / double($dbu)}]]
+    puts "pdn: $count free $layer tracks across the capture span"
+  }
 }
-puts "pdn: $free free tracks for the $free_track_need nets of the moved capture span"
 
 write_db  $build_dir/pdn.odb
 write_def $build_dir/pdn.def

@@ -94,6 +94,13 @@ set macro_rows {
   {4 north east   {fakeram7_256x32 * fakeregfile_32x46 *}}
 }
 
+# Macro columns: band, the edge that the stack starts from (south or
+# north), the side that it stands by (west or east), the masters with
+# instance patterns as in a row, and its distances in from that side and
+# that edge. Each column is facing pairs stacked one on another. The
+# released levels place rows alone.
+set macro_columns {}
+
 # Logic channel between the pins of a facing pair, by master
 set pin_channel {
   fakeram_256x64     11.0
@@ -209,6 +216,15 @@ set clock_estimate_layer M5
 set tree_skew            40
 set tree_sink_slew       55
 set memory_clock_buffer  BUFx12f_ASAP7_75t_L
+# Each memory's buffer hangs from a tree net that feeds no other
+# memory's, where a level asks for it
+set memory_buffers_apart 0
+
+# Clock gates moved to the centre of the register clock pins that they
+# drive before the tree is built, where a level asks for it, and the
+# tree builder's further options
+set gates_by_sinks       0
+set tree_options         {}
 
 set cts_setup_margin     10
 set cts_hold_margin      2

@@ -87,12 +87,27 @@ set core_area  [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 # ------------------------------------------------------------------
 
 set ratio [expr {$die_width / $die_height}]
-verdict [expr {abs($ratio - $aspect_ratio) < 0.005 && $die_width > $die_height}] \
-  [format "outline %.3f x %.3f um, %.4f:1, long edges north and south" $die_width $die_height $ratio]
+if {$aspect_ratio == 1.0} {
+  # A square: die and core each within one row pitch of square
+  set row_pitch [expr {[[lindex [$block getRows] 0] getSite] eq "NULL" ? 0.27 : [[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+  set core_width  [expr {[$core dx] / double($dbu)}]
+  set core_height [expr {[$core dy] / double($dbu)}]
+  verdict [expr {abs($die_width - $die_height) <= $row_pitch + 1e-6 && abs($core_width - $core_height) <= $row_pitch + 1e-6}] \
+    [format "outline %.3f x %.3f um, core %.3f x %.3f um, square within one row pitch (%.3f um)" \
+       $die_width $die_height $core_width $core_height $row_pitch]
+} else {
+  verdict [expr {abs($ratio - $aspect_ratio) < 0.005 && $die_width > $die_height}] \
+    [format "outline %.3f x %.3f um, %.4f:1, long edges north and south" $die_width $die_height $ratio]
+}
 
 # A grade in an existing outline has the utilization that its netlist
 # gives there, unless its settings hold it to the target
 set start [property start_utilization]
+# A square outline divides the floorplan's count by the core found here
+if {$aspect_ratio == 1.0} {
+  set start [expr {[property start_area] / $core_area}]
+  puts [format "info  cells with scan and memories %.1f um2 over a core of %.1f um2" [property start_area] $core_area]
+}
 if {$outline_lef eq "" || ([info exists start_utilization_checked] && $start_utilization_checked)} {
   verdict [expr {abs($start - $target_utilization) < 0.005}] \
     [format "starting utilization %.2f%% with scan, target %.0f%%" [expr {100 * $start}] [expr {100 * $target_utilization}]]
@@ -124,6 +139,34 @@ verdict [expr {[llength $macros] == 20}] "[llength $macros] macros, 20 planned"
 
 set faults [macro_faults $block]
 verdict [expr {![llength $faults]}] "macros upright, fixed on the grid, inside the core, apart [lrange $faults 0 5]"
+
+# A VDD and a VSS strap of M7 stand wholly over every memory, so that
+# its current reaches the supply pins without running along M6
+set m7 [$tech findLayer M7]
+set lone {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set over {}
+  foreach net_name {VDD VSS} {
+    set count 0
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+          if {![$wire isVia] && [$wire getTechLayer] eq $m7 && [$wire xMin] >= [$box xMin] && [$wire xMax] <= [$box xMax]
+              && [$wire yMin] <= [$box yMin] && [$wire yMax] >= [$box yMax]} {
+            incr count
+          }
+        }
+      }
+    }
+    lappend over $count
+  }
+  if {[lindex $over 0] == 0 || [lindex $over 1] == 0} {
+    lappend lone "[string map {\\ {}} [$inst getName]] ($over)"
+  }
+}
+verdict [expr {![llength $lone]}] "an M7 VDD and VSS strap over every memory [lrange $lone 0 3]"
 
 set intruders {}
 foreach inst $macros {
@@ -310,14 +353,54 @@ foreach band [band_densities $block] {
 }
 
 set strip_x1 [expr {$keepout_x0 + $capture_span + $eco_shift}]
-set free 0
-foreach layer {M4 M6} {
-  set count [free_tracks $block $layer $keepout_x0 $keepout_y0 $strip_x1 $die_height]
-  puts "info  $count free $layer tracks in the north strip"
-  incr free $count
+if {$north_keepout > 0} {
+  set free 0
+  foreach layer {M4 M6} {
+    set count [free_tracks $block $layer $keepout_x0 $keepout_y0 $strip_x1 $die_height]
+    puts "info  $count free $layer tracks in the north strip"
+    incr free $count
+  }
+  set need [expr {int(ceil($free_track_need * (1.0 + $free_track_margin)))}]
+  verdict [expr {$free >= $need}] "$free free M4 and M6 tracks in the north strip, $need needed"
+} else {
+  # Without the move, the span's rows are crossed from west to east by
+  # the nets that join pins on both sides of it, on M4 and M6
+  set core_y0 [expr {[$core yMin] / double($dbu)}]
+  set core_y1 [expr {[$core yMax] / double($dbu)}]
+  set free 0
+  foreach layer {M4 M6} {
+    set count [free_tracks $block $layer $keepout_x0 $core_y0 $strip_x1 $core_y1]
+    puts "info  $count free $layer tracks across the capture span"
+    incr free $count
+  }
+  set crossing 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set west 0
+    set east 0
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+      if {$x < $keepout_x0 * $dbu} { set west 1 }
+      if {$x > $strip_x1 * $dbu} { set east 1 }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      if {[$box xMax] < $keepout_x0 * $dbu} { set west 1 }
+      if {[$box xMin] > $strip_x1 * $dbu} { set east 1 }
+    }
+    if {$west && $east} {
+      incr crossing
+    }
+  }
+  set need [expr {int(ceil($crossing * (1.0 + $free_track_margin)))}]
+  verdict [expr {$free >= $need}] "$free free M4 and M6 tracks across the capture span, $need needed by $crossing crossing nets"
 }
-set need [expr {int(ceil($free_track_need * (1.0 + $free_track_margin)))}]
-verdict [expr {$free >= $need}] "$free free M4 and M6 tracks in the north strip, $need needed"
 
 # ------------------------------------------------------------------
 # Scan chains
