@@ -7,6 +7,15 @@
 # ECO_BASE=FILE starts the ECO from another routed layout, with its DEF
 # beside it.
 
+# The square derivative has no ECO revision
+ifeq ($(GRADE),square)
+
+.PHONY: eco check-eco check-eco-fails
+eco check-eco check-eco-fails:
+	@echo "the square derivative has no ECO revision"; exit 1
+
+else
+
 ECO       := $(if $(filter tapeout,$(GRADE)),build/eco_tapeout,build/eco)
 ECO_BASE  := $(BUILD)/final.odb
 BASE_DEF   = $(basename $(ECO_BASE)).def
@@ -57,3 +66,5 @@ check-eco-fails: $(ECO)/final.def
 	    > $(ECO)/checks/check_bad.log,$(ECO)/checks/check_bad.log,^MISS  [0-9]+ clock cells)
 	@grep -E "^(pass|MISS)" $(ECO)/checks/check_bad.log
 	@grep -q "^MISS  [0-9]* north capture pins" $(ECO)/checks/check_bad.log
+
+endif

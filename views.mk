@@ -1,5 +1,5 @@
 # ==================================================================
-# views.mk : hand-off views of the base and ECO revisions
+# views.mk : hand-off views of every revision and their checks
 # ==================================================================
 
 # Included by the Makefile after checks.mk and eco.mk, whose check
@@ -52,6 +52,8 @@ $(eval $(call revision_views,fast_eco,$(FAST_ECO)/final.odb,$(FAST_ECO)/final.gd
 else ifeq ($(GRADE),tapeout)
 $(eval $(call revision_views,tapeout,$(BUILD)/final.odb,$(BUILD)/final.gds,constraints/func.sdc,$(BUILD)/final.spef))
 $(eval $(call revision_views,tapeout_eco,$(ECO)/final.odb,$(ECO)/final.gds,eco/func.sdc,$(ECO)/final.spef))
+else ifeq ($(GRADE),square)
+$(eval $(call revision_views,square,$(BUILD)/final.odb,$(BUILD)/final.gds,constraints/func.sdc,$(BUILD)/final.spef))
 else
 $(eval $(call revision_views,base,$(BUILD)/final.odb,$(BUILD)/final.gds,constraints/func.sdc,$(BUILD)/final.spef))
 $(eval $(call revision_views,eco,$(ECO)/final.odb,$(ECO)/final.gds,eco/func.sdc,$(ECO)/final.spef))
@@ -139,6 +141,35 @@ check-views-eco-fails: $(FAST_ECO)/final.def
 	@$(call expect_failure,abstract,python3 scripts/same_lef.py $(VIEW_CHECK_BAD_ECO)/bad.lef $(VIEW_CHECK_VIEWS)/fast/$(TOP).lef \
 	  > $(VIEW_CHECK_BAD_ECO)/same_lef.log,$(VIEW_CHECK_BAD_ECO)/same_lef.log,^MISS  .*first PIN VDD differs)
 
+else ifeq ($(GRADE),square)
+
+# The square derivative has no ECO revision. Its pins are its own, so
+# its abstract is held to its DEF alone.
+VIEW_BASE_REVISION := square
+
+check-views: $(VIEW_CHECK_BASE)/final.def
+	@$(call check_revision_views,square,$(VIEW_CHECK_BASE),$(VIEW_CHECK_VIEWS)/square,constraints/func.sdc,,$(VIEW_CHECK_OUT)/square); \
+	status=$$?; \
+	misses=$$(cat $(VIEW_CHECK_OUT)/square/*.log | grep -c '^MISS'); \
+	if [ $$status -ne 0 ]; then echo "views check: $$misses misses, or a step that could not run"; exit 1; fi; \
+	echo "views check: the square derivative passes"
+
+# The square's views with the tapeout base's abstract in place of its
+# own, the 2:1 slot's LEF that a top of the first chip holds. Its die
+# and pins then differ from the square's DEF, while the Liberty models,
+# which are the square's, still pass.
+VIEW_CHECK_BAD := $(VIEW_CHECK_OUT)/bad_square
+
+check-views-fails: $(VIEW_CHECK_BASE)/final.def $(VIEW_CHECK_VIEWS)/tapeout/$(TOP).lef
+	@rm -rf $(VIEW_CHECK_BAD) && mkdir -p $(VIEW_CHECK_BAD)/views
+	@for file in $(abspath $(wildcard $(VIEW_CHECK_VIEWS)/square/*)); do ln -s $$file $(VIEW_CHECK_BAD)/views/; done
+	@ln -sf $(abspath $(VIEW_CHECK_VIEWS)/tapeout/$(TOP).lef) $(VIEW_CHECK_BAD)/views/$(TOP).lef
+	@$(call expect_failure,views,$(call check_revision_views,square,$(VIEW_CHECK_BASE),$(VIEW_CHECK_BAD)/views,constraints/func.sdc,,$(VIEW_CHECK_BAD)/run),$(VIEW_CHECK_BAD)/run/square_pins.log,^MISS  square LEF size 263.520 x 131.760 um)
+	@grep -Eq "^MISS  square LEF pin shapes: [0-9]+ of 687 pins differ" $(VIEW_CHECK_BAD)/run/square_pins.log \
+	  || { echo "the views check did not find the pins of the tapeout base's abstract off the square's"; exit 1; }
+	@[ $$(cat $(VIEW_CHECK_BAD)/run/square_flat_*.log $(VIEW_CHECK_BAD)/run/square_model_*.log | grep -c '^views check: square [a-z]*_[A-Z]* passes') -eq 6 ] \
+	  || { echo "the views check failed the square's own timing views in the bad case"; exit 1; }
+
 else
 
 # Release 1.0's revisions, or the tapeout revisions, whose base has its
@@ -182,11 +213,24 @@ endif
 
 # The same layouts and views as check-views, and the reports of the
 # last sign-off runs. VIEW_TABLE_LABEL names them in the generated file.
+.PHONY: integration-tables
+
+ifeq ($(GRADE),square)
+
+# The square derivative's tables, from its layout and views alone, stand
+# after the revisions' in the same file and replace only its own
+VIEW_TABLE_LABEL := the square layout in $(VIEW_CHECK_BASE), its views in $(VIEW_CHECK_VIEWS)
+
+integration-tables: $(VIEW_CHECK_BASE)/final.def
+	@export SFD_TABLE_LEVEL=square SFD_TABLE_VIEWS=$(VIEW_CHECK_VIEWS) SFD_TABLE_BASE_NAME=$(VIEW_BASE_REVISION) \
+	        SFD_TABLE_FILE=doc/integration_tables.rst SFD_TABLE_LABEL="$(VIEW_TABLE_LABEL)"; \
+	$(call check_layout,integration_tables,scripts/integration_tables.tcl,$(VIEW_CHECK_BASE)/final.def,$(VIEW_CHECK_OUT)/tables)
+
+else
+
 VIEW_TABLE_BASE_REPORT := build/signoff/sfd/report.json
 VIEW_TABLE_ECO_REPORT  := build/signoff/sfd_eco/report.json
 VIEW_TABLE_LABEL       := the layouts in $(VIEW_CHECK_BASE) and $(VIEW_CHECK_ECO), their views in $(VIEW_CHECK_VIEWS)
-
-.PHONY: integration-tables
 
 integration-tables: $(VIEW_CHECK_BASE)/final.def $(VIEW_CHECK_ECO)/final.def
 	@export SFD_TABLE_ECO_DEF=$(VIEW_CHECK_ECO)/final.def SFD_TABLE_VIEWS=$(VIEW_CHECK_VIEWS) \
@@ -195,3 +239,5 @@ integration-tables: $(VIEW_CHECK_BASE)/final.def $(VIEW_CHECK_ECO)/final.def
 	        SFD_TABLE_FILE=doc/integration_tables.rst \
 	        SFD_TABLE_LABEL="$(VIEW_TABLE_LABEL)"; \
 	$(call check_layout,integration_tables,scripts/integration_tables.tcl,$(VIEW_CHECK_BASE)/final.def,$(VIEW_CHECK_OUT)/tables)
+
+endif

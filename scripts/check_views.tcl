@@ -12,6 +12,17 @@ set sdc_file $::env(SFD_VIEW_SDC)
 set base_lef $::env(SFD_VIEW_BASE_LEF)
 lassign [split $::env(SFD_VIEW_STEP) _] step corner
 
+# East shift of the north capture pins against the base's abstract. The
+# square derivative has no ECO and pins of its own, so no other abstract
+# is given for it.
+set pin_shifts [dict create base 0.0 eco $eco_shift fast 0.0 fast_eco 0.0 tapeout 0.0 tapeout_eco $eco_shift square 0.0]
+if {![dict exists $pin_shifts $revision]} {
+  error "unknown revision $revision, not one of [dict keys $pin_shifts]"
+}
+if {$revision eq "square" && $base_lef ne ""} {
+  error "the square derivative's pins are checked against its own DEF alone, not $base_lef"
+}
+
 set tolerance 5.0
 set misses    0
 
@@ -265,7 +276,7 @@ if {$step eq "pins"} {
   # speed grade or a tapeout revision keeps every pin of the base.
   if {$base_lef ne ""} {
     lassign [read_abstract $base_lef] base_size base_pins
-    set moved [expr {$revision in {eco tapeout_eco} ? $eco_shift : 0.0}]
+    set moved [dict get $pin_shifts $revision]
     set shift [expr {round($moved * 1000)}]
     set north {}
     set north_moved 0

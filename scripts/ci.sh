@@ -47,6 +47,25 @@ background_step() {
   return $status
 }
 
+# Steps run one after another in the background, each leaving its output
+# and exit status for a later step to report
+background_chain() {
+  local name
+  for name in "$@"; do
+    local target=${name%%=*}
+    local command=${name#*=}
+    $command > "build/signoff/ci-$target.out" 2>&1
+    echo $? > "build/signoff/ci-$target.status"
+  done
+}
+
+chain_result() {
+  local target=$1
+  wait "$2"
+  cat "build/signoff/ci-$target.out"
+  [ "$(cat "build/signoff/ci-$target.status" 2>/dev/null)" = 0 ]
+}
+
 mkdir -p build/signoff
 function_checks=lock,design,bench,coverage,mutants
 
@@ -68,6 +87,16 @@ step function signoff_step signoff/sfd.toml build/signoff/ci-function --only $fu
 # outline, which builds release 1.0's base to its abstract first, with
 # the floorplan and spare checks
 step flow make tapeout-ci-flow
+
+# The square derivative takes the tapeout base's netlist, so its function
+# is not checked again. Its flow through placement, floorplan and spare
+# checks and early sign-off run beside the steps below.
+background_chain "square-flow=make square-ci-flow" \
+                 "square-floorplan-check-fails=make square-check-floorplan-fails" \
+                 "square-spare-check=make square-check-spares-placed" \
+                 "square-spare-check-fails=make square-check-spares-fails" \
+                 "square-early=make square-early" &
+square_chain=$!
 step floorplan-check-fails make tapeout-check-floorplan-fails
 step spare-check make tapeout-check-spares-placed
 step spare-check-fails make tapeout-check-spares-fails
@@ -92,6 +121,11 @@ step fast-early make fast-early
 # synthesized patched RTL, since CI lays out no change
 step fast-eco-function background_step $fast_eco_function build/signoff/ci-fast-eco-function.out
 step fast-eco-early make fast-eco-early
+
+# The square derivative's steps, from the background
+for target in square-flow square-floorplan-check-fails square-spare-check square-spare-check-fails square-early; do
+  step $target chain_result $target $square_chain
+done
 
 echo
 for name in "${failures[@]}"; do

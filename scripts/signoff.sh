@@ -102,6 +102,29 @@ step spares             make tapeout-check-spares
 step spares-bad         make tapeout-check-spares-fails
 
 # ------------------------------------------------------------------
+# The square derivative of the tapeout base, from the same netlist
+# ------------------------------------------------------------------
+
+square=build/sfd_sq/final.odb
+step square-layout      make square-finish THREADS="$threads"
+step square-netlist     make square-check-square-netlist THREADS="$threads"
+step square-timing      make -j 4 square-timing THREADS=2
+step square-views       make square-views
+step square-floorplan   make square-check-floorplan
+step square-floorplan-bad make square-check-floorplan-fails
+step square-scan        make square-check-scan LAYOUT=$square
+step square-scan-bad    make square-check-scan-fails LAYOUT=$square
+step square-skew        make square-check-skew LAYOUT=$square
+step square-skew-bad    make square-check-skew-fails LAYOUT=$square
+step square-vt          make square-check-vt LAYOUT=$square
+step square-vt-bad      make square-check-vt-fails LAYOUT=$square
+step square-views-check make square-check-views
+step square-views-check-bad make square-check-views-fails
+step square-spares-placed make square-check-spares-placed
+step square-spares      make square-check-spares
+step square-spares-bad  make square-check-spares-fails
+
+# ------------------------------------------------------------------
 # The 1.20 GHz grade, in the base's outline and on its pins
 # ------------------------------------------------------------------
 
@@ -162,10 +185,13 @@ signoff_level signoff/sfd_fast_eco.toml build/signoff/sfd_fast_eco $fast_flags >
 fast_eco_run=$!
 step signoff-sfd_fast   background_step $fast_run build/signoff/sfd_fast.step
 step signoff-sfd_fast_eco background_step $fast_eco_run build/signoff/sfd_fast_eco.step
+step signoff-sfd_sq     signoff_level signoff/sfd_sq.toml build/signoff/sfd_sq $flags
+step square-cells-power make square-check-cells-power POWER_RUN=build/signoff/sfd_sq POWER_TARGET=18.48
+step square-cells-power-bad make square-check-cells-power-fails POWER_RUN=build/signoff/sfd_sq POWER_TARGET=18.48
 
 echo
 printf '%s\n' "${results[@]}" > build/signoff.summary
-levels="sfd and sfd_eco with '${flags}', sfd_fast and sfd_fast_eco with '${fast_flags}'"
+levels="sfd, sfd_eco and sfd_sq with '${flags}', sfd_fast and sfd_fast_eco with '${fast_flags}'"
 if [ $failed -eq 0 ]; then
   echo "make signoff: all ${#results[@]} steps pass, every level SIGNOFF PASS ($levels)"
 else
