@@ -129,16 +129,19 @@ check-vt-fails: $(VT_LAYOUT)
 FROZEN_LIST    := signoff/release-1.0.sha256
 FROZEN_GRADE   := signoff/release-1.2.sha256
 FROZEN_TAPEOUT := signoff/release-1.4.sha256
+FROZEN_SQUARE  := signoff/release-1.5.sha256
 FROZEN_BAD     := $(CHECKS)/frozen_bad
 
 # The base and its ECO as released in 1.0, whose base gives the outline,
 # the grade as released in 1.2, from which the grade's metal-only change
-# starts, and the 1.06 GHz tapeout revisions as released in 1.4
+# starts, the 1.06 GHz tapeout revisions as released in 1.4 and the
+# square derivative as released in 1.5
 check-frozen:
 	@status=0; \
 	scripts/check_frozen.sh $(FROZEN_LIST) || status=1; \
 	scripts/check_frozen.sh $(FROZEN_GRADE) || status=1; \
 	scripts/check_frozen.sh $(FROZEN_TAPEOUT) || status=1; \
+	scripts/check_frozen.sh $(FROZEN_SQUARE) || status=1; \
 	exit $$status
 
 # A copy of the files in which the base's DEF has one line more

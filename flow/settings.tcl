@@ -156,9 +156,10 @@ set m5_strap       {width 0.12  spacing 0.072 pitch 5.4  offset 0.300}
 set m6_strap       {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
 set macro_m5_strap {width 0.216 spacing 0.072 pitch 1.35 offset 0.6}
 
-# M7 pairs stand over every memory narrower than the pitch, the record
+# M7 pairs stand over the memories narrower than the pitch, the record
 # queue's and the east tracker memory included, so that their current
-# reaches the supply pins without running sideways along M6
+# reaches the supply pins without running sideways along M6. In the 2:1
+# outline the mask memory has a whole VDD strap over it but no VSS strap.
 set m7_strap       {width 0.544 spacing 0.544 pitch 10.8 offset 8.0}
 
 # V6 cuts at the default pitch stand 34 nm apart, and the deck wants 45

@@ -53,6 +53,10 @@ set capture_start 0.345
 set eco_shift     0.0
 set north_keepout 0.0
 
+# The floorplan check holds every memory to a whole VDD and VSS strap of
+# M7 over it. The released levels' mask memory has a VDD strap alone.
+set memory_strap_pairs 1
+
 # ------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------

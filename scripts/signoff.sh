@@ -79,8 +79,6 @@ step base-views         make views
 tapeout=build/sfd_tapeout/final.odb
 step tapeout-layout     make tapeout-finish THREADS="$threads"
 step tapeout-eco-layout make tapeout-eco THREADS="$threads"
-step frozen             make check-frozen
-step frozen-bad         make check-frozen-fails
 step final-timing       make -j 4 tapeout-timing tapeout-eco-timing THREADS=2
 step views              make tapeout-views
 step floorplan          make tapeout-check-floorplan
@@ -108,8 +106,15 @@ step spares-bad         make tapeout-check-spares-fails
 square=build/sfd_sq/final.odb
 step square-layout      make square-finish THREADS="$threads"
 step square-netlist     make square-check-square-netlist THREADS="$threads"
+step frozen             make check-frozen
+step frozen-bad         make check-frozen-fails
 step square-timing      make -j 4 square-timing THREADS=2
 step square-views       make square-views
+
+# The derivative's sign-off runs beside its own checks and the grade's
+# steps, which are light, and ends before the other sign-off runs start
+signoff_level signoff/sfd_sq.toml build/signoff/sfd_sq $flags > build/signoff/sfd_sq.step 2>&1 &
+sfd_sq_run=$!
 step square-floorplan   make square-check-floorplan
 step square-floorplan-bad make square-check-floorplan-fails
 step square-scan        make square-check-scan LAYOUT=$square
@@ -168,6 +173,10 @@ step masks-bad          make fast-eco-check-masks-fails
 # Sign-off of each level, two at a time
 # ------------------------------------------------------------------
 
+step signoff-sfd_sq     background_step $sfd_sq_run build/signoff/sfd_sq.step
+step square-cells-power make square-check-cells-power POWER_RUN=build/signoff/sfd_sq POWER_TARGET=18.48
+step square-cells-power-bad make square-check-cells-power-fails POWER_RUN=build/signoff/sfd_sq POWER_TARGET=18.48
+
 # Two sign-off runs of this block fit side by side in memory (run 020)
 signoff_level signoff/sfd.toml build/signoff/sfd $flags > build/signoff/sfd.step 2>&1 &
 sfd_run=$!
@@ -185,9 +194,6 @@ signoff_level signoff/sfd_fast_eco.toml build/signoff/sfd_fast_eco $fast_flags >
 fast_eco_run=$!
 step signoff-sfd_fast   background_step $fast_run build/signoff/sfd_fast.step
 step signoff-sfd_fast_eco background_step $fast_eco_run build/signoff/sfd_fast_eco.step
-step signoff-sfd_sq     signoff_level signoff/sfd_sq.toml build/signoff/sfd_sq $flags
-step square-cells-power make square-check-cells-power POWER_RUN=build/signoff/sfd_sq POWER_TARGET=18.48
-step square-cells-power-bad make square-check-cells-power-fails POWER_RUN=build/signoff/sfd_sq POWER_TARGET=18.48
 
 echo
 printf '%s\n' "${results[@]}" > build/signoff.summary
