@@ -486,3 +486,65 @@ table gives each with the test or run that covers it.
      - The plan and the specification quote 3,267 flops and 4.16 mW.
      - The wrapper register table of section 17.1 and the saving per
        memory in run 020.
+
+6. Square derivative
+====================
+
+The plan of the square derivative (specification, section 18) was
+reviewed before its layout. Its three cases were taken into the plan, and
+the following table gives each with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The core at 52% is 183.3 um a side. Strip pairs side by side on
+       an edge with their 11.0 um channel and halos need 93.0 um, the
+       capture span 50 um and the transpose pairs 65.5 um, so the south
+       and north edges each need 208.5 um (243 um with the tracker and
+       mask pairs). The bands then go negative and the floorplan stops
+       on an illegal macro placement. The released span start of 0.36
+       would put the span inside the strip row, and the ECO keep-out
+       60 um east of the span would push transpose B and the mask pair
+       off the north edge.
+     - high
+     - The strip pairs stand in stacked columns by the south-west and
+       north-west corners, 15 um in from the west edge. The span runs
+       from x 64.0 to 114.0 um, free of memories over the full height.
+       Transposes A and B stand side by side on the south and north
+       edges of the east band, with the tracker and mask pairs stacked
+       on the east edge between them. Stacked columns come from a
+       setting that the released levels leave empty. There is no ECO
+       shift or north keep-out, and an M7 pair stands over every memory.
+     - The floorplan check on the derivative (square, 52 +/- 0.5%, macros
+       legal and clear of the span, an M7 pair over every memory, tracks
+       across the span) with its bad case, ``make check-frozen`` on the
+       released layouts and sign-off's drop check, run 022.
+   * - D2
+     - CI took 19 min 33 s in release 1.4. The derivative's flow through
+       placement, its floorplan and spare checks with their bad cases,
+       equivalence and early sign-off add at least 227 s by the grade's
+       measured steps, about 23 min 20 s in all.
+     - medium
+     - The derivative's function checks and equivalence are not run
+       again, since its RTL, bench and netlist are the tapeout base's.
+       Its placement, checks and early sign-off run in the background
+       beside the tapeout's steps, and the record gives the measured CI
+       time.
+     - The CI run of the release, with its time in the record.
+   * - D3
+     - The plan quoted 17,940 um2, which is 51.67% of the die's
+       34,721 um2, but the floorplan check divides by the core area, so
+       the count is 17,502 um2. The die goal's bounds of 33,850 and
+       35,180 um2 are then 52.9% and 50.9% of the core, not 53% and 51%.
+     - low
+     - The plan and the specification give the core count and the
+       bounds as about 53% and 51% of the core.
+     - The floorplan check's utilization over the core (17,501.4 um2
+       over 33,609.9 um2, 52.07%) and the die goal, run 022.

@@ -398,3 +398,133 @@ at every scan flop and clock gate. Its worst setup slack is
 slack +39.9 ps at FF (``make tapeout-timing``). Release 1.0 held it at 1
 in shift and timed its transition in no mode. The spare flops are in the
 chains, as in the grade.
+
+10. The square derivative (release 1.5)
+=======================================
+
+The derivative ``sfd_sq`` is the tapeout revision's base laid out in a
+square die of 185.490 x 185.490 um (34,406.5 um2), for the square
+detector channel slots of a second inspection ASIC (specification,
+section 18). Its netlist, ports, protocols, clocks, modes and port
+budgets are the tapeout base's, the budgets being those of the base in
+section 3. Its die, pins, supply straps, clock trees and scan chains are
+its own, so its views fit only the square slot. It has no ECO revision.
+``make square-views`` writes its views into ``build/views/square/``, and
+``make square-check-views`` checks them as section 7 describes, with the
+LEF pins held to its own DEF alone, since no other abstract fixes them.
+The measured tables of this section come from the layout of run ``sq2``
+and its views. ``make square-integration-tables`` writes them into
+``integration_tables.rst`` after the revisions' tables, which it leaves
+as they are.
+
+10.1 Pin positions
+------------------
+
+Signal pins lie on M4 on the west and east edges and on M5 on the south
+and north edges, as in the 2:1 die, at a pitch of 0.192 um. Their places
+are those of the derivative alone and are listed below.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin square pin map
+   :end-before: .. end square pin map
+
+Bit i of the capture bus has the same x on both edges, so each bit runs
+straight from south to north. The abstract blocks M1 to M7 over the whole
+die, so the top routes over the block on M8 and M9 only. The supply pins
+are the M7 straps listed below.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin square supply pins
+   :end-before: .. end square supply pins
+
+10.2 Power and drop
+-------------------
+
+The figures below are those of the derivative's sign-off run ``sq2r`` at
+SS with the workload's activity, set against the tapeout base's (run
+``tape2r``). Power is sign-off's ``power_mw``, the memories' share its
+``macro_power_mw``, and the cells' power what ``make
+square-check-cells-power`` reads from the run's per-instance report. The
+drop of each rail is the ``drop/VDD`` or ``drop/VSS`` item of the run's
+static IR drop check.
+
+=========================  =============  ==================
+Figure                     Tapeout base   Square derivative
+=========================  =============  ==================
+Power, whole block         156.3 mW       156.3 mW
+Power of the cells         17.23 mW       17.23 mW
+Power of the memories      139.0 mW       139.0 mW
+Static IR drop, VDD        1.14%          1.36%
+Static IR drop, VSS        1.59%          1.09%
+=========================  =============  ==================
+
+The drops of the block and the top add. Where the top holds the
+derivative, its share of the 3% per rail is what is left after the
+derivative's drop above, 1.64% on VDD and 1.91% on VSS. The memories'
+power is assumed, so power and drop are estimates.
+
+10.3 Clock insertion
+--------------------
+
+Each domain has one tree from its pin. The top must balance its tree to
+the mean arrival at the derivative's registers, which is listed below.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin square clock insertion
+   :end-before: .. end square clock insertion
+
+The mean ``clk_core`` arrival is 244.4 ps at SS and 145.5 ps at FF,
+within 0.4 ps of the tapeout base's (section 2.1), and the latest
+register is clocked 268.7 ps after the pin at SS, against 298.6 ps. The
+``clk_pix`` mean is 139.6 ps at SS, 23.3 ps earlier than the tapeout
+base's 162.9 ps.
+
+The registers that meet the ports are clocked as listed below. They lie
+within 12.5 ps of the mean arrival at every corner.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin square port registers
+   :end-before: .. end square port registers
+
+Sign-off run ``sq2r`` reads a skew of 42.5 ps at the registers and 24.3 ps
+at the port registers (figures ``clock_skew_ns`` and ``port_skew_ns``),
+against 56.1 and 44.8 ps in the tapeout base. The limit is 80 ps.
+
+10.4 Port timing
+----------------
+
+The worst slack of each port group in the flat timing of ``make
+square-check-views`` is listed below in ps, against the tapeout base's
+of section 9.3. The derivative's Liberty views agree with it within
+0.5 ps at every port and corner.
+
+=============  =========  ===============  ========  ===============
+Port group     Setup, SS  Tapeout base SS  Hold, FF  Tapeout base FF
+=============  =========  ===============  ========  ===============
+Pixel stream   +355.4     +334.5           +8.0      +8.8
+Defect stream  +24.6      +98.6            +23.8     +16.5
+Capture in     +293.0     +335.7           +14.2     +9.3
+Capture out    +298.3     +283.1           +29.5     +29.8
+=============  =========  ===============  ========  ===============
+
+The timer's report of the defect stream's worst path at SS runs from
+``defect_ready`` through the record queue's logic to the enable of the
+clock gate of queue buffer 3. That gate is clocked 149.6 ps after the
+pin, 94.8 ps before the mean arrival that the budget counts from, which
+leaves the input 24.6 ps. The capture outputs' common-path credit of
+section 3.1 is 11.8 ps at SS here (setup +310.1 ps with it).
+
+10.5 Scan
+---------
+
+The derivative's chains were stitched anew by location in the square.
+Their scan pins are listed in section 10.1, and the chains below.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin square scan
+   :end-before: .. end square scan
+
+In shift the derivative expects one tester clock on both clock ports,
+as the tapeout base does. ``scan_en`` has the 3.0 ns shift budget, and
+its worst setup slack is +6319.8 ps at SS (into a clock gate's test
+enable) and its worst hold slack +52.8 ps at FF (``make square-timing``).

@@ -1829,3 +1829,29 @@ base's in section 18.9.
 
 The derivative's figures, set against the tapeout base's, are taken from
 its sign-off run and from the project's own checks on the same layout.
+The figures below come from the sign-off runs ``sq2r`` and ``tape2r``
+and from the project's own checks on the layouts ``sq2`` and ``tape2``
+(run 022).
+
+==================================  ====================  ====================
+Figure                              Tapeout base          Square derivative
+==================================  ====================  ====================
+Die                                 263.52 x 131.76 um    185.49 x 185.49 um
+Starting utilization of the core    51.67%                52.07%
+Setup at SS, func                   +15.30 ps             +16.18 ps
+Hold at FF, func                    +6.46 ps              +7.65 ps
+Skew at sign-off, registers         56.1 ps               42.5 ps
+Skew clk_core / clk_pix, own check  66.2 / 17.7 ps        49.5 / 21.5 ps
+Mean clk_core insertion at SS       244.0 ps              244.4 ps
+Hold buffers                        5,391                 5,058
+Spare clusters and cells            57 + 18, 1,476        57 + 20, 1,488
+SLVT share                          1.55%                 1.95%
+Block power at SS, workload         156.27 mW             156.28 mW
+Cells' power                        17.23 mW              17.23 mW
+Static drop VDD / VSS               1.14 / 1.59%          1.36 / 1.09%
+==================================  ====================  ====================
+
+The derivative passes every target of section 18.1. The defect stream
+has +24.6 ps of setup at SS against +98.6 ps in the tapeout base, since
+the moved gates clock the record queue's buffers 94.8 ps before the mean
+arrival from which the budget counts.

@@ -86,6 +86,12 @@ rel14     021   stopped             \-       \-       \-      \-        \-   \- 
 ci14      021   ``.ci/run``         \-       \-       \-      \-        \-   \-        16 passed, 0 failed on commit 19a672a
 rel14b    021   ``make signoff``    +15.30   0        +6.46   0         0    9,637     release 1.4: 62 steps pass, four levels SIGNOFF PASS
 ci14b     021   ``.ci/run``         \-       \-       \-      \-        \-   \-        16 passed, 0 failed on commit 911b935, 19 min 33 s
+sq1       022   placement           \-       \-       \-      \-        \-   \-        square: spares stopped on one row between the tracker and A
+sqcts     022   clock tree          +36.9    0        +4.2    \-        \-   9,566     gates moved, buffers apart, 15 sinks in 30 um: skew 46.0 ps
+sq2       022   square layout       +16.18   0        +7.65   0         0    9,639     own checks and bad cases pass; skew 49.5 ps, 5,058 hold bufs
+sq2r      022   complete sign-off   +16.18   0        +7.65   0         0    9,639     SIGNOFF PASS sfd_sq, 28 passed, record written; 17.23 mW
+sqearly   022   early sign-off      \-       \-       \-      \-        \-   \-        sdc passes once the shift ports' driver and load are named
+ci15      022   ``.ci/run``         \-       \-       \-      \-        \-   \-        17 passed, 4 failed: M7 pair verdict on the 2:1 mask memory
 ========  ====  ==================  =======  =======  ======  ========  ===  ========  ======================================================
 
 Each run's record is ``runs/NNN-*.rst`` with the number in the second

@@ -55,3 +55,17 @@ sfd_fast_eco,setup_slack_ns,0.05039
 sfd_fast_eco,synth_cells,49915
 sfd_fast_eco,timed_endpoints,93596
 sfd_fast_eco,wire_length_um,396838
+sfd_sq,bench_cycles_per_tile,2048
+sfd_sq,cell_area_um2,9638.84
+sfd_sq,core_area_um2,33609.9
+sfd_sq,die_area_um2,34406.5
+sfd_sq,excepted_endpoints,166
+sfd_sq,exceptions,8
+sfd_sq,hold_slack_ns,0.007646
+sfd_sq,max_delays_ns,0.943
+sfd_sq,period_ns,0.943
+sfd_sq,power_mw,156.275
+sfd_sq,setup_slack_ns,0.016177
+sfd_sq,synth_cells,42544
+sfd_sq,timed_endpoints,86897
+sfd_sq,wire_length_um,358027

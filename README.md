@@ -15,11 +15,16 @@ outline and pins with its own RTL derivatives and layout. Since release 1.2
 the grade's layout holds 77 clusters of spare cells and its shift mode times
 `scan_en`. Release 1.3 added the grade's first metal-only change (level
 `sfd_fast_eco`), which wires the threshold step's clamp flags into the status
-record from three spare clusters. A 1.06 GHz tapeout revision with gated
-memory wrappers, spare cells, a timed scan enable and recovered power is being
-prepared as release 1.4.
+record from three spare clusters. Release 1.4 made the 1.06 GHz base and ECO
+the tapeout revision, with gated memory wrappers, spare cells, a timed scan
+enable and recovered power. The square derivative `sfd_sq` lays out the
+tapeout base's netlist in a 1:1 outline for a second chip's square slot,
+with its own floorplan, pins, grid, clock tree, chains and spares, and is
+prepared as release 1.5.
 
 ![Layout of the routed base revision](doc/layout.png)
+
+![Layout of the square derivative](doc/layout_sq.png)
 
 The documents in `doc/` are the specification (the 1.20 GHz grade in section
 16), the interface and register map, the integration notes, the review cases
@@ -30,6 +35,20 @@ in `flow/` and `eco/`. Every tool that the flow calls is listed, with its
 version and the step it runs, in [tools/README.rst](tools/README.rst).
 
 ## 1. Status
+
+**The square derivative `sfd_sq` (release 1.5) passes sign-off.** It is
+the tapeout base's netlist, byte for byte, in a square die of 185.49 um
+a side at 52.07% of the core (specification section 18). Its strip
+memories stand in two stacked columns by the west corners, the capture
+span runs memory-free over the full height, and the transposes, tracker
+and mask stand on the east side. Each clock gate stands at the centre of
+its registers and the tree clusters at most 15 sinks within 30 um, which
+took the skew by the own check from 66.2 ps in the tapeout base to
+49.5 ps and the hold buffers from 5,391 to 5,058 (run 022).
+`signoff run signoff/sfd_sq.toml --record` (run `sq2r`) ended `SIGNOFF
+PASS sfd_sq: 28 passed`, with the cells' power at 17.23 mW against
+18.48 mW and the block at 156.28 mW against 158.0 mW. Releases 1.0, 1.2
+and 1.4 still rebuild byte for byte (`make check-frozen`).
 
 **Release 1.4 is signed off at commit 911b935.** The 1.06 GHz base and
 ECO revisions are now the tapeout revision (specification section 17):
@@ -79,6 +98,28 @@ layout (run `fast4`), and the grade's metal-only change by `feco1r` and
 | Views against the layouts | 5 ps | within 1.0 ps, pins equal to the DEF and release 1.0's | tape2, own check-views | within 1.0 ps, pins equal to the DEF and the base | fast4, own check-views | within 0.4 ps, LEF equal to the grade's | feco1, own check-views-eco |
 | ECO cells added or moved | <= 2% | 0.48% (257 added, 0 moved) | teco2, own check-eco | no ECO of the grade | | 0 added, 0 moved, 0 resized; 27 nets rerouted | feco1r (frozen) |
 | ECO setup / hold slack | >= 0 | +8.70 / +6.30 ps | teco2r | | | +50.39 / +6.12 ps | feco1r |
+
+The square derivative is measured by the sign-off run `sq2r` and the
+project's own checks on the same layout (run `sq2`). Its function, bench,
+coverage and mutants are sign-off's runs on the tapeout base's RTL.
+
+| Item | Target | Square derivative `sfd_sq` | Run |
+|---|---|---|---|
+| Setup slack at SS, func / shift | >= 0 | +16.18 ps / +6319.77 ps | sq2r; make square-timing |
+| Hold slack at FF, func / shift | >= 0 | +7.65 ps / +7.65 ps | sq2r; make square-timing |
+| `scan_en` in shift, setup / hold | >= 0 | +6319.77 / +52.84 ps | sq2, make square-timing |
+| Clock skew, clk_core / clk_pix | <= 80 ps | 49.5 / 21.5 ps (sign-off 42.5 ps) | sq2, own check-skew; sq2r |
+| Hold buffers | | 5,058 (tapeout base 5,391) | sq2 |
+| Outline | square, 52% +/- 0.5% of the core | 185.490 x 185.490 um, 52.07% with scan | sq2, own check-floorplan |
+| Die | 33,850 to 35,180 um2 | 34,406.5 um2 | sq2r (goals) |
+| Spare cells with their ties | | 1,488 in 57 full and 20 partial clusters | sq2, own check-spares |
+| Static IR drop, VDD / VSS | <= 3% | 1.36% / 1.09% | sq2r |
+| Power at SS, workload | <= 158 mW; cells <= 18.48 mW | 156.28 mW; cells 17.23 mW | sq2r, own check-cells-power |
+| Router and DRC violations, LVS | 0, pass | 0 / 0, pass | sq2r |
+| Cycles per tile | <= 2048 | 2048 | sq2r |
+| SLVT share of logic cells | <= 25% | 1.95% | sq2, own check-vt |
+| Netlist against the tapeout base's | byte for byte | equal (`5c793dd42048`) | sq2, make square-check-square-netlist |
+| Views against the layout | 5 ps | within 0.5 ps, pins equal to the DEF | sq2, own check-views |
 
 Releases 1.0 to 1.4, with their commits, runs and records, are listed in
 [doc/releases.rst](doc/releases.rst).
@@ -141,6 +182,24 @@ Releases 1.0 to 1.4, with their commits, runs and records, are listed in
   arrival, and the ECO's `defect_ready` path, its worst, has +8.70 ps left
   against +14.93 ps in release 1.0. Balancing the gated branches was not
   tried, and the hold buffers fell to 5,391, not to the grade's 3,924.
+- **Square derivative's margins.** Moving each clock gate to the centre of
+  its registers clocks the record queue's buffer gates 94.8 ps before the
+  mean arrival, so the defect stream keeps +24.6 ps of setup at SS against
+  +98.6 ps in the tapeout base (views check, run 022). The sequencer's
+  worst setup fell from +113.6 to +36.9 ps, since its controls reach both
+  the west strip stacks and the east transposes from the middle. The tree
+  builder's `-balance_levels` gave the same tree as without it, so the
+  gated branches are balanced only by the moved gates and the smaller sink
+  clusters. The hold buffers fell to 5,058, not to the grade's 3,924. The
+  count of nets across the capture span at placement (four, since the row
+  engine and detector lie inside the span) says little about the traffic
+  through it.
+- **Square derivative's port limits in shift.** Its locked limits give the
+  BUFx2 driver and the 10 fF load for the defect and capture ports in func
+  alone, while the tapeout base's give them in every mode and the shift
+  constraints set them on every port. `signoff/sfd_sq.toml` names them for
+  shift, by interface, within the 3 ns budgets, so that sign-off's `sdc`
+  check has them to compare with.
 - **Memory views and the gated wrappers.** The views charge every clock
   edge whatever the enable, so the memories' figure stays at 139.04 mW. No
   clock gate was put on a macro's clock pin, and the saving that a real
@@ -195,7 +254,7 @@ commands are listed below.
 
 | Command | Result |
 |---|---|
-| `make signoff` | every level from a clean build (release 1.0's base and ECO, checked byte for byte, whose base abstract gives the outline; the 1.06 GHz tapeout revision and its ECO; the 1.20 GHz grade, checked against release 1.2, and its metal-only change), their own checks, and the four sign-off runs, two at a time (about two hours) |
+| `make signoff` | every level from a clean build (release 1.0's base and ECO, checked byte for byte, whose base abstract gives the outline; the 1.06 GHz tapeout revision and its ECO; the square derivative; the 1.20 GHz grade, checked against release 1.2, and its metal-only change), their own checks, and the five sign-off runs |
 | `make tapeout-finish` | synthesis to GDS of the 1.06 GHz tapeout revision, with `doc/layout.png` and `doc/spares.png`, in `build/sfd_tapeout/` |
 | `make tapeout-timing` | its final timing of each mode and corner, as sign-off times it |
 | `make tapeout-eco tapeout-check-eco` | its ECO revision in `build/eco_tapeout/` and the ECO's own limits |
@@ -207,11 +266,15 @@ commands are listed below.
 | `make tapeout-equiv` | the placed netlist against the RTL |
 | `signoff run signoff/sfd.toml` | the whole sign-off of the base revision |
 | `signoff run signoff/sfd_eco.toml` | the whole sign-off of the ECO revision |
+| `make square-finish`, `square-timing` | the square derivative in `build/sfd_sq/` from the tapeout base's netlist, with `doc/layout_sq.png` and `doc/spares_sq.png`, and its final timing |
+| `make square-check-square-netlist` | the derivative's description synthesized again and compared with the tapeout base's netlist |
+| `make square-TARGET` | `TARGET` for the derivative (`square-views`, `square-check-views`, `square-check-floorplan`, `square-checks`, `square-check-spares`, `square-unit-slack`...) |
+| `signoff run signoff/sfd_sq.toml` | the whole sign-off of the square derivative |
 | `make finish`, `make eco` | release 1.0's base and ECO in `build/sfd/` and `build/eco/` |
 | `make fast-TARGET` | `TARGET` for the 1.20 GHz grade, in `build/sfd_fast/` (`fast-finish`, `fast-timing`, `fast-views`, `fast-check-views`, `fast-check-floorplan`, `fast-checks`...) |
 | `signoff run signoff/sfd_fast.toml` | the whole sign-off of the 1.20 GHz grade |
 | `make fast-check-spares-placed`, `fast-check-spares`, `fast-check-spares-fails` | the grade's spare clusters on the placed DEF, on the final DEF against the placed one, and on a bad case |
-| `make check-frozen` | release 1.0's rebuilt layouts against its hashes, the grade's against release 1.2's and the tapeout revisions' against release 1.4's |
+| `make check-frozen` | release 1.0's rebuilt layouts against its hashes, the grade's against release 1.2's, the tapeout revisions' against release 1.4's and the square derivative's against release 1.5's |
 | `make fast-eco` | the grade's metal-only change in `build/sfd_fast_eco/`: patched sources, spares wired, changed nets routed, GDS and `doc/spares_fast_eco.png` |
 | `make fast-eco-synth`, `fast-eco-timing`, `fast-eco-equiv` | the patched RTL synthesized for equivalence and gate simulation, the change's final timing with the worst path through each changed net, and the own equivalence run |
 | `make fast-eco-check-masks`, `fast-eco-check-masks-fails` | the changed GDS against release 1.2's, layer by layer, and the bad case |
@@ -241,5 +304,8 @@ placed netlist and the early sign-off of the placed DEF. Both flows take
 release 1.0's outline and pins, so release 1.0's base is built to its
 abstract first. For the grade's metal-only change it runs the same function
 checks on the patched sources and the early sign-off of the synthesized
-patch, since CI lays out no change. It ends with a line `N passed, M
-failed`.
+patch, since CI lays out no change. The square derivative's placement,
+floorplan and spare checks with their bad cases and early sign-off run in
+the background beside these steps, and its function is not checked again,
+since its RTL and netlist are the tapeout base's. It ends with a line `N
+passed, M failed`.
