@@ -11,7 +11,7 @@ JIRD-SFD releases
 
 This document lists the releases of the JIRD-SFD channel. A release is one
 commit, named by its tag, on which ``make signoff SIGNOFF_FLAGS=--release``
-and ``.ci/run`` both passed in a fresh clone. Tags ``v1.0`` to ``v1.4``
+and ``.ci/run`` both passed in a fresh clone. Tags ``v1.0`` to ``v1.5``
 name the release commits, and each release stays buildable from its tag.
 Every later release rebuilds the 1.06 GHz base and ECO layouts of release
 1.0 byte for byte. From release 1.4 they are no longer the signed-off
@@ -20,15 +20,16 @@ and pins of the levels that replace it.
 
 The releases are listed below with their levels, runs and records.
 
-=======  ====  =======  ====================================  ========  =====  ==============================
-Release  Tag   Commit   Levels                                Sign-off  CI     Record
-=======  ====  =======  ====================================  ========  =====  ==============================
-1.0      v1.0  551579e  sfd, sfd_eco                          rel1      ci     ``runs/009-release-1.0.rst``
-1.1      v1.1  9cb29b8  sfd, sfd_eco, sfd_fast                rel11     ci11   ``runs/015-release-1.1.rst``
-1.2      v1.2  a0e32e5  sfd, sfd_eco, sfd_fast                rel12     ci12   ``runs/017-release-1.2.rst``
-1.3      v1.3  0285143  sfd, sfd_eco, sfd_fast, sfd_fast_eco  rel13     ci13b  ``runs/019-release-1.3.rst``
-1.4      v1.4  911b935  sfd, sfd_eco, sfd_fast, sfd_fast_eco  rel14b    ci14b  ``runs/021-release-1.4.rst``
-=======  ====  =======  ====================================  ========  =====  ==============================
+=======  ====  =======  ============================================  ========  =====  ==============================
+Release  Tag   Commit   Levels                                        Sign-off  CI     Record
+=======  ====  =======  ============================================  ========  =====  ==============================
+1.0      v1.0  551579e  sfd, sfd_eco                                  rel1      ci     ``runs/009-release-1.0.rst``
+1.1      v1.1  9cb29b8  sfd, sfd_eco, sfd_fast                        rel11     ci11   ``runs/015-release-1.1.rst``
+1.2      v1.2  a0e32e5  sfd, sfd_eco, sfd_fast                        rel12     ci12   ``runs/017-release-1.2.rst``
+1.3      v1.3  0285143  sfd, sfd_eco, sfd_fast, sfd_fast_eco          rel13     ci13b  ``runs/019-release-1.3.rst``
+1.4      v1.4  911b935  sfd, sfd_eco, sfd_fast, sfd_fast_eco          rel14b    ci14b  ``runs/021-release-1.4.rst``
+1.5      v1.5  b85a1d9  sfd, sfd_eco, sfd_fast, sfd_fast_eco, sfd_sq  rel15     ci15b  ``runs/023-release-1.5.rst``
+=======  ====  =======  ============================================  ========  =====  ==============================
 
 2. Release 1.0
 ==============
@@ -152,12 +153,31 @@ failed``. ``signoff/pending`` was empty. The record is
 ``runs/021-release-1.4.rst``, with the excerpts
 ``runs/excerpts/rel14b-*.txt``.
 
-7. Limiting paths
+7. Release 1.5
+==============
+
+Release 1.5 adds the square derivative ``sfd_sq`` (specification,
+section 18), the tapeout base's netlist laid out in a square die of
+185.49 um a side for a second chip's square slot, at commit b85a1d9. Its
+strip memories stand in stacked columns by the west corners, the
+capture span is free of memories over the full height, and its clock
+gates stand at the centre of their registers, which took the skew at
+sign-off to 42.5 ps against the tapeout base's 56.1 ps (run 022). In a
+fresh clone, ``make signoff SIGNOFF_FLAGS=--release`` (run ``rel15``)
+passed all 82 steps in 2 h 30 min with every level SIGNOFF PASS and
+``--release``, and ``.ci/run`` (run ``ci15b``) ended ``21 passed, 0
+failed``. The released layouts of 1.0, 1.2 and 1.4 rebuilt byte for
+byte. ``signoff/pending`` was empty. The record is
+``runs/023-release-1.5.rst``, with the excerpts
+``runs/excerpts/rel15-*.txt``.
+
+8. Limiting paths
 =================
 
-The worst setup path of each layout that release 1.3 holds from the earlier
-releases is given below with its depth in cells, from the sign-off excerpt
-of the named run.
+The worst setup path of each layout that release 1.3 holds from the
+earlier releases, and the square derivative's of release 1.5, is given
+below with its depth in cells, from the sign-off excerpt of the named
+run.
 
 =========  ===============================================================  ========  =========  ========
 Level      Path                                                             Depth     Slack      Run
@@ -168,6 +188,8 @@ sfd_eco    ``defect_ready`` into the record queue's clock gates and         9 an
            occupancy count, under the 470 ps budget
 sfd_fast   row core's twiddle factor read                                   19        +50.39 ps  fast4r
            (``u_row.u_fft.u_twiddle.sine_0`` to ``factor_re_1``)
+sfd_sq     row engine's second butterfly stage                              19        +16.18 ps  sq2r
+           (``u_row.u_fft.u_stage2.g_line`` to ``feedback``)
 =========  ===============================================================  ========  =========  ========
 
 In the grade the column core's first butterfly stages follow at +59.8 ps.

@@ -54,7 +54,9 @@ The picture at placement showed the strip stacks, the macro-free span
 and the east columns as planned, with the pins by interface. At
 placement the span is crossed by 3,819 free M4 and 2,457 free M6 tracks,
 and four nets join pins on both of its sides, since the row engine and
-the detector lie inside it.
+the detector lie inside it. The global route of sq2 ended with no
+overflow (``route: global route overflow 0``), so the layout was taken
+to detailed routing without a congestion map being drawn.
 
 Clock tree
 ==========

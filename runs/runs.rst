@@ -92,6 +92,8 @@ sq2       022   square layout       +16.18   0        +7.65   0         0    9,6
 sq2r      022   complete sign-off   +16.18   0        +7.65   0         0    9,639     SIGNOFF PASS sfd_sq, 28 passed, record written; 17.23 mW
 sqearly   022   early sign-off      \-       \-       \-      \-        \-   \-        sdc passes once the shift ports' driver and load are named
 ci15      022   ``.ci/run``         \-       \-       \-      \-        \-   \-        17 passed, 4 failed: M7 pair verdict on the 2:1 mask memory
+rel15     023   ``make signoff``    +16.18   0        +7.65   0         0    9,639     release 1.5: 82 steps pass, five levels SIGNOFF PASS
+ci15b     023   ``.ci/run``         \-       \-       \-      \-        \-   \-        21 passed, 0 failed on commit b85a1d9, 15 min 41 s
 ========  ====  ==================  =======  =======  ======  ========  ===  ========  ======================================================
 
 Each run's record is ``runs/NNN-*.rst`` with the number in the second

@@ -20,7 +20,7 @@ the tapeout revision, with gated memory wrappers, spare cells, a timed scan
 enable and recovered power. The square derivative `sfd_sq` lays out the
 tapeout base's netlist in a 1:1 outline for a second chip's square slot,
 with its own floorplan, pins, grid, clock tree, chains and spares, and is
-prepared as release 1.5.
+released as 1.5.
 
 ![Layout of the routed base revision](doc/layout.png)
 
@@ -36,8 +36,8 @@ version and the step it runs, in [tools/README.rst](tools/README.rst).
 
 ## 1. Status
 
-**The square derivative `sfd_sq` (release 1.5) passes sign-off.** It is
-the tapeout base's netlist, byte for byte, in a square die of 185.49 um
+**Release 1.5 is signed off at commit b85a1d9.** It adds the square
+derivative `sfd_sq`, the tapeout base's netlist, byte for byte, in a square die of 185.49 um
 a side at 52.07% of the core (specification section 18). Its strip
 memories stand in two stacked columns by the west corners, the capture
 span runs memory-free over the full height, and the transposes, tracker
@@ -47,11 +47,16 @@ took the skew by the own check from 66.2 ps in the tapeout base to
 49.5 ps and the hold buffers from 5,391 to 5,058 (run 022).
 `signoff run signoff/sfd_sq.toml --record` (run `sq2r`) ended `SIGNOFF
 PASS sfd_sq: 28 passed`, with the cells' power at 17.23 mW against
-18.48 mW and the block at 156.28 mW against 158.0 mW. Releases 1.0, 1.2
-and 1.4 still rebuild byte for byte (`make check-frozen`).
+18.48 mW and the block at 156.28 mW against 158.0 mW. In a fresh clone
+of the release commit, `make signoff SIGNOFF_FLAGS=--release` (run
+`rel15`) passed all 82 steps with every level SIGNOFF PASS, releases
+1.0, 1.2 and 1.4 rebuilt byte for byte, and `.ci/run` (run `ci15b`)
+ended `21 passed, 0 failed` in 15 min 41 s (record
+[runs/023-release-1.5.rst](runs/023-release-1.5.rst)). `signoff/pending`
+is empty.
 
-**Release 1.4 is signed off at commit 911b935.** The 1.06 GHz base and
-ECO revisions are now the tapeout revision (specification section 17):
+Release 1.4, at commit 911b935, made the 1.06 GHz base and ECO
+revisions the tapeout revision (specification section 17):
 gated memory wrappers, 75 spare clusters, chains ordered by clock net,
 `scan_en` timed in shift and a threshold stage for leakage, in release
 1.0's die and on its pins. The cells' power is 17.23 and 17.67 mW against
@@ -61,8 +66,7 @@ SIGNOFF_FLAGS=--release` (run `rel14b`) passed all 62 steps with
 `SIGNOFF PASS sfd: 29 passed`, `SIGNOFF PASS sfd_eco: 30 passed`,
 `SIGNOFF PASS sfd_fast: 29 passed` and `SIGNOFF PASS sfd_fast_eco: 30
 passed`, and `.ci/run` (run `ci14b`) ended `16 passed, 0 failed` (record
-[runs/021-release-1.4.rst](runs/021-release-1.4.rst)). `signoff/pending`
-is empty.
+[runs/021-release-1.4.rst](runs/021-release-1.4.rst)).
 
 The targets are compared below with the levels of release 1.4. The 1.06 GHz
 tapeout base is measured by the sign-off run `tape2r` and the project's own
@@ -121,7 +125,7 @@ coverage and mutants are sign-off's runs on the tapeout base's RTL.
 | Netlist against the tapeout base's | byte for byte | equal (`5c793dd42048`) | sq2, make square-check-square-netlist |
 | Views against the layout | 5 ps | within 0.5 ps, pins equal to the DEF | sq2, own check-views |
 
-Releases 1.0 to 1.4, with their commits, runs and records, are listed in
+Releases 1.0 to 1.5, with their commits, runs and records, are listed in
 [doc/releases.rst](doc/releases.rst).
 
 ## 2. Open items and known weaknesses
