@@ -548,3 +548,69 @@ the following table gives each with the test or run that covers it.
        bounds as about 53% and 51% of the core.
      - The floorplan check's utilization over the core (17,501.4 um2
        over 33,609.9 um2, 52.07%) and the die goal, run 022.
+
+7. Wide strip memory derivative
+===============================
+
+The plan of the wide strip memory derivative (specification, section 19)
+was reviewed before its RTL. Its four cases were taken into the plan, and
+the following table gives each with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The derivative for the same top had no ECO revision. If the
+       top's capture move is taken, the 257 north capture pins stand
+       60 um from the top's and the 470 ps budgets are never signed off.
+       With the square's tree settings the record queue's gates ran
+       early and cut the defect stream's setup by 74 ps, and the
+       tapeout ECO's worst path (``defect_ready`` into the queue at
+       470 ps) has +8.70 ps, so about -65 ps under a tree that the ECO
+       freezes.
+     - high
+     - ``sfd_wide_eco`` is made by the released ECO script and signed
+       off beside the base. The tree settings are judged on the ECO
+       constraints at the tree stage, and the queue's gates are kept
+       from running early.
+     - Sign-off of ``sfd_wide_eco``, the ECO limits check and the tree
+       stage's report on the ECO constraints.
+   * - W2
+     - CI ran only a unit bench, placement, the floorplan check and the
+       early run for the derivative, whose RTL differs from the base's.
+       A landing that breaks only the ``SFD_WIDE_STRIP`` branch would
+       pass CI.
+     - high
+     - CI gives the derivative ``--only lock,design,bench`` with mutants
+       and coverage, its synthesis, placement, floorplan check,
+       equivalence and early run, as a background chain that starts
+       first.
+     - The CI run of the release, with its time in the record.
+   * - W3
+     - The requirements give 20 memories, eight 256x64 in the strip, and
+       2 mW for any memory other than a 256x64. The derivative has 16
+       memories and takes 6 mW per 256x128, and the floorplan check
+       holds a count of 20, so it would fail with 16.
+     - medium
+     - Section 19.1 states the departure. The channel and its ECO keep
+       the requirements' list, and the floorplan check takes the memory
+       count of each level.
+     - The floorplan check on every level, and its bad case.
+   * - W4
+     - A strip row flush with the core edge starts its M1 to M4
+       obstruction 1.08 um from the die edge, in front of 72 west pins
+       at a 0.192 um pitch (y 59.15 to 72.78 um), where section 18.5
+       asks for 2.0 um.
+     - medium
+     - The row stands 51 sites (2.754 um) in from the core's west edge,
+       its east halo west of the capture span (94.82 against 94.87 um).
+       The short rows west of it are blocked, and pin access is checked
+       on the floorplan before placement.
+     - The floorplan check (pins clear of memories), global route's
+       congestion map over the westmost memory, and the router's DRC.

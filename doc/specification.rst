@@ -1855,3 +1855,250 @@ The derivative passes every target of section 18.1. The defect stream
 has +24.6 ps of setup at SS against +98.6 ps in the tapeout base, since
 the moved gates clock the record queue's buffers 94.8 ps before the mean
 arrival from which the budget counts.
+
+19. Wide strip memory derivative
+================================
+
+The derivative ``sfd_wide`` is the tapeout revision's 1.06 GHz base
+(section 17) with its strip buffer held in four 256x128 macros
+(fakeram_256x128, 16.72 x 84.0 um) instead of eight 256x64. A 256x128
+holds the bits of two 256x64 in the same area, with the same read timing
+(218 ps from the clock) and the same leakage, so the channel holds 16
+memories instead of 20. It drops into the tapeout base's slot in the same
+top, and the top's capture move is still open, so it has an ECO revision,
+``sfd_wide_eco``, made by the released ECO script as ``sfd_eco`` is made
+from the tapeout base.
+
+19.1 Scope
+----------
+
+The following table sets the derivative's inputs against the tapeout
+base's.
+
+===============  =====================================  ================================================
+Item             Tapeout base (``sfd``, ``sfd_eco``)    Wide derivative (``sfd_wide``, ``sfd_wide_eco``)
+===============  =====================================  ================================================
+RTL              ``rtl/``, 20 memories                  the same files, with the branch
+                                                        ``SFD_WIDE_STRIP`` of the strip buffer and the
+                                                        wrapper ``sfd_sram_256x128``
+Description      ``design.json``, define                ``design_wide.json``, defines
+                 ``SFD_GATED_WRAPPERS``                 ``SFD_GATED_WRAPPERS`` and ``SFD_WIDE_STRIP``
+Constraints      ``func.sdc``, ``shift_tapeout.sdc``,   the same
+                 ``eco/func.sdc``
+Layout settings  ``flow/tapeout.tcl``                   ``flow/wide.tcl``, over ``flow/tapeout.tcl``
+Outline, pins    release 1.0's die (263.52 x 131.76     the same, from release 1.0's abstract
+                 um), pins and straps
+Sign-off         ``signoff/sfd.toml``,                  ``signoff/sfd_wide.toml``,
+                 ``signoff/sfd_eco.toml``               ``signoff/sfd_wide_eco.toml``
+===============  =====================================  ================================================
+
+The requirements list 20 memories with eight 256x64 in the strip buffer.
+The derivative departs from that list by design: the channel ``sfd`` and
+its ECO keep it and stay as released, and the derivative's own list is
+given in section 19.2. For the drop analysis each 256x128 is taken at
+6 mW, the 3 mW of each 256x64 that it replaces, which is stricter than
+the 2 mW that the requirements give any memory other than a 256x64. The
+project's checks that count memories take the count of each level.
+
+Ports, clocks, modes, port budgets, the testbench, the throughput and the
+targets are the tapeout base's. The define ``SFD_WIDE_STRIP`` is set only
+by ``design_wide.json`` and reaches synthesis, the equivalence reference,
+the four-state and scan simulations and the stage stamps. The tapeout
+base's and the grade's netlists do not change. The targets are listed
+below. Skew, SLVT share, outline, ECO limits and the cells' power are
+measured by the project's own checks, and the die, the throughput and the
+block power are locked goals.
+
+=========================================  ====================================  ====================
+Target                                     Base                                  ECO revision
+=========================================  ====================================  ====================
+Setup at SS with OCV, func and shift       at least 0 at 943 ps, uncertainty     the same
+                                           30 ps (clk_core), 35 ps (clk_pix)
+Hold at FF, both modes                     at least 0, uncertainty 8 ps          the same
+Port budgets                               pixel 560 ps, defect and capture      defect and capture
+                                           380 ps, 3 ns in shift                 470 ps
+Skew per domain                            at most 80 ps                         the same, clock cells
+                                                                                 as in the base
+SLVT share                                 at most 25% of the cells              the same
+Outline                                    release 1.0's die, starting           the same
+                                           utilization 52 +/- 0.5% of the core
+Routing, DRC, LVS, antennas                M1 to M7, no violation                the same
+Static IR drop                             at most 3% per rail, 6 mW per         the same
+                                           256x128, 2 mW per other memory
+``scan_en`` in shift                       timed, slack at least 0               the same
+ECO limits                                 \-                                    at most 2% of
+                                                                                 instances added or
+                                                                                 moved
+Throughput (locked goal)                   at most 2,048 cycles per tile         the same
+Block power at SS, workload (locked goal)  at most 150.0 mW                      at most 150.0 mW
+Cells' power                               at most 18.48 mW                      at most 18.84 mW
+=========================================  ====================================  ====================
+
+19.2 Memories and strip map
+---------------------------
+
+The derivative's 16 memories are listed below.
+
+=====================  =====  ==================  ==================  ==================
+Use                    Count  Macro               Wrapper             Ports
+=====================  =====  ==================  ==================  ==================
+Strip buffer           4      fakeram_256x128     sfd_sram_256x128    one read/write
+Transpose A and B      8      fakeregfile_128x64  sfd_rf_128x64       one read, one write
+Tracker averages       2      fakeregfile_128x64  sfd_rf_128x64       one read, one write
+Spectral mask          1      fakeram7_256x32     sfd_sram_256x32     one read/write
+Record queue           1      fakeregfile_32x46   sfd_rf_32x46        one read, one write
+=====================  =====  ==================  ==================  ==================
+
+``sfd_sram_256x128`` is ``sfd_sram_256x64`` at 128 bits: request, write
+enable and ``read_q`` on the free clock, the address and write data
+registers behind one gate that opens with a request, and the read-data
+register behind one that opens with ``read_q``. A read requested in cycle
+``t`` returns its word in cycle ``t + 3`` and holds it until the next read
+of that macro returns.
+
+Strip line ``L`` lies in bank ``L mod 4`` at word ``16 ((L / 4) mod 16) + b / 2``
+for beat ``b``. A word holds the eight pixels of beats ``2k`` (bits 63:0)
+and ``2k + 1`` (bits 127:64) of one line. A line is 32 beats, so a word
+never spans two lines.
+
+The macro has no write mask, so a word is written whole. A beat leaves
+the two-entry beat buffer in exactly the cycles in which the base writes
+it: when the buffer holds a beat, no read is requested, the ring is not
+full and no swath reset is asserted. An even beat is then staged in a
+64-bit register and takes no macro cycle. An odd beat is written with the
+staged beat as one word. The derivative therefore accepts beats in the
+same cycles as the base, and ``lines_ahead`` counts a line when its last
+word is written, as before. The cases at the edges are listed below.
+
+========================================  ==================================================
+Case                                      Outcome
+========================================  ==================================================
+Swath reset with an even beat staged      the staged beat is discarded. The write position
+                                          returns to beat 0 of line 0, so the next beat
+                                          taken is staged over it. The part line was never
+                                          counted, so no read reaches it.
+Core reset with an even beat staged       the same, and the beat buffer is emptied
+Back-pressure with the beat buffer full   the staged beat waits, for as many cycles as
+                                          reads or a full ring hold the writes. The odd beat
+                                          at the buffer's head is written with it at the
+                                          next write cycle.
+Read requested when the odd beat is due   the read takes the cycle and the word is written
+                                          at the next cycle without a read
+Ring wrap                                 line 63 is followed by line 0 in bank 0 at word 0
+========================================  ==================================================
+
+19.3 Read return
+----------------
+
+The row engine's read interface (``strip_rd_req``, ``strip_rd_slot``,
+``strip_rd_beat``, ``strip_rd_data``) and its latency of four cycles do
+not change, so the row engine, the sequencer's offsets (section 9.1) and
+the schedule are the base's. The row engine requests the eight beats of
+a tile row in order, one every four cycles, and a tile column starts at a
+multiple of six beats, so each row's requests start at an even beat.
+
+The buffer relies on that order. An even request reads the macro word.
+Its lower half is selected into ``strip_rd_data`` four cycles later. The
+odd request that follows takes no macro cycle, and its data is the upper
+half of the same word, selected four cycles later from the wrapper's
+read-data register, which holds the word because no other read of that
+macro returns in between. Reads therefore use a macro in at most one
+cycle in eight.
+
+Rule: every odd request comes exactly four cycles after an even request
+of the same line and the beat below it, with no request between them. An
+assertion in ``sfd_strip_buffer`` checks the rule in every simulation of
+the RTL, and a planted out-of-order request in the strip buffer's unit
+bench shows it firing.
+
+19.4 Power by group
+-------------------
+
+The table below predicts the block's power at SS on the workload before
+the layout, from the tapeout base's figures (section 17.6). Each view of
+a 256x64 or a 256x128 charges 1.345 pJ at every clock edge whatever the
+width, and leaks 0.129 mW, so a strip macro's view draws about 2.98 mW on
+the workload (section 17.1) in either width. The saving of 11.9 mW is a
+figure of the views, not of a compiled macro.
+
+==============================  ===============  ================  ==========================================
+Group                           Tapeout base mW  Derivative mW     Derivation
+==============================  ===============  ================  ==========================================
+Memory views, strip buffer      23.84            11.92             8 x 2.98 and 4 x 2.98, estimate of the
+                                                                   views
+Memory views, other memories    67.23            67.23             unchanged
+Memories, assumed               48.00            48.00             4 x 6 mW replaces 8 x 3 mW
+Cells                           17.23            17.2              as many data and read-data flops (512
+                                                                   each), half the address flops, 64
+                                                                   staging flops loaded once in two beats
+Block                           156.27           144.4             against the goal of at most 150.0 mW
+==============================  ===============  ================  ==========================================
+
+19.5 Floorplan of band 1
+------------------------
+
+Bands 2 to 4, the capture span (x 94.87 to 144.87 um), the north
+keep-out, the pins, the die and the M7 straps are the tapeout base's. An
+84 um memory with its halos takes 88 of the core's 129.6 um, so band 1
+holds the four memories as two facing pairs back to back in one row
+along the south edge, where the base's south strip row stands. Flush
+with the core edge, the westmost memory's M1 to M4 obstruction would
+stand 1.08 um from the die edge in front of the 72 west pins
+(y 59.15 to 72.78 um), against the 2.0 um of section 18.5. The row
+therefore starts 51 sites (2.754 um) in from the core's west edge, as
+far as the capture span allows. The regions of band 1 are listed below,
+with x and y of the lower-left and upper-right corners.
+
+==========================================  =======================  ============================================
+Region                                      x, y um                  Contents
+==========================================  =======================  ============================================
+Banks 0 (MY) and 1 (R0)                     3.83 to 48.27,           pins facing into the channel between them
+                                            1.10 to 85.10
+Channel of banks 0 and 1                    20.55 to 31.55,          wrapper registers of banks 0 and 1
+                                            1.10 to 85.10
+Banks 2 (MY) and 3 (R0)                     48.38 to 92.82,          pins facing into the channel between them
+                                            1.10 to 85.10
+Channel of banks 2 and 3                    65.10 to 76.10,          wrapper registers of banks 2 and 3
+                                            1.10 to 85.10
+Rows above the row                          1.08 to 94.87,           pixel input, configuration, staging,
+                                            87.10 to 130.68          read multiplexer, write control
+West strip beside the row                   1.08 to 3.83,            blocked, no cells
+                                            1.08 to 87.10
+==========================================  =======================  ============================================
+
+The west pins leave on M4 with 3.83 um before the westmost memory's
+obstruction, 79 tracks of M5, and reach the rows above the row on M5
+and M6 across that memory, which obstructs M1 to M4 only. The floorplan
+check holds every pin clear of memory obstructions by 2.0 um in front of
+it, before placement. At placement the free M5 and M6 tracks over the
+westmost memory are counted, and global route's congestion map and the
+layout picture are read before detailed routing. The alternative, one
+pair flush with the south edge and the other flush with the north edge
+beside it, is judged at placement by the same figures and the strip's
+wire length, and both are kept in the run record.
+
+The row engine stands in the capture span's rows, so read data travels
+up to about 120 um from a strip memory. Each memory's read data is
+registered in its pin channel and the read multiplexer's register is
+placed by the rows above the row, as section 11 requires.
+
+Grid: release 1.0's rails, straps and M7 supply pins. Each 256x128 is
+wider than the 10.8 um M7 pitch, so a VDD and a VSS strap stand wholly
+over it wherever it lies. The mask memory, which stands under a VDD strap
+alone in the tapeout base, moves west with the queue memory until a pair
+stands over it. The floorplan check holds the derivative to 16 memories,
+52 +/- 0.5% of the core, the pins clear of memories and an M7 pair over
+every memory, and the released levels' checks keep their verdicts.
+
+Clock tree: one tree per domain. The settings start from the square
+derivative's (gates at the centre of their registers, memory buffers on
+nets of their own, clusters of 15 sinks within 30 um) and are judged at
+the tree stage on the ECO revision's constraints too, since the ECO
+revision freezes this tree. The record queue's gates must not run early
+of the mean register arrival, since the tapeout ECO's worst path
+(``defect_ready`` into the queue at 470 ps) has +8.70 ps.
+
+ECO provision: the north keep-out over the base and moved capture spans,
+the second stage by the north pins and the spare rule's north-band
+exclusion are the tapeout base's, so the released ECO script applies
+unchanged.
