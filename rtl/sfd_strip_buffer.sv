@@ -21,7 +21,11 @@ module sfd_strip_buffer (
   output logic [63:0] strip_rd_data
 );
 
+`ifdef SFD_WIDE_STRIP
+  localparam int BANKS = 4;
+`else
   localparam int BANKS = 8;
+`endif
 
   // ----------------------------------------------------------------
   // Beat buffer
@@ -104,10 +108,60 @@ module sfd_strip_buffer (
       lines_ahead <= lines_ahead + {6'd0, line_done} - (row_release ? 7'd24 : 7'd0);
   end
 
+`ifdef SFD_WIDE_STRIP
+  // ----------------------------------------------------------------
+  // Write staging
+  // ----------------------------------------------------------------
+
+  // An even beat waits here and takes no macro cycle. The odd beat after
+  // it is written with it as one word. A reset needs no clearing, because
+  // the write position returns to beat 0 and the next beat taken is staged
+  // over the part word.
+  logic        stage_clk;
+  logic [63:0] staged_data;
+
+  sfd_clock_gate u_stage_gate (
+    .clk     (clk),
+    .en      ((write_now & ~write_beat[0]) | rst),
+    .test_en (test_en),
+    .gclk    (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk)
+    staged_data <= buffer_data[buffer_head];
+`endif
+
   // ----------------------------------------------------------------
   // Banks
   // ----------------------------------------------------------------
 
+`ifdef SFD_WIDE_STRIP
+  // Line L lies in bank L mod 4 at word 16 ((L / 4) mod 16) + beat / 2.
+  // Only an even read and an odd write take a bank, and a read takes the
+  // port from a line write in the same cycle.
+  logic [BANKS-1:0] bank_req;
+  logic [7:0]       bank_addr;
+  logic [127:0]     bank_wdata;
+  logic [127:0]     bank_rdata [BANKS];
+
+  assign bank_addr  = strip_rd_req ? {strip_rd_slot[5:2], strip_rd_beat[4:1]} : {write_line[5:2], write_beat[4:1]};
+  assign bank_wdata = {buffer_data[buffer_head], staged_data};
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    assign bank_req[bank] = strip_rd_req ? (~strip_rd_beat[0] & (strip_rd_slot[1:0] == 2'(bank))) : (write_now & write_beat[0] & (write_line[1:0] == 2'(bank)));
+
+    sfd_sram_256x128 u_sram (
+      .clk     (clk),
+      .rst     (rst),
+      .test_en (test_en),
+      .req     (bank_req[bank]),
+      .we      (~strip_rd_req),
+      .addr    (bank_addr),
+      .wdata   (bank_wdata),
+      .rdata   (bank_rdata[bank])
+    );
+  end
+`else
   // Line L lies in bank L mod 8 at word 32 ((L / 8) mod 8) + beat. A read
   // takes the port from a line write in the same cycle.
   logic [BANKS-1:0] bank_req;
@@ -132,11 +186,50 @@ module sfd_strip_buffer (
       .rdata (bank_rdata[bank])
     );
   end
+`endif
 
   // ----------------------------------------------------------------
   // Read return
   // ----------------------------------------------------------------
 
+`ifdef SFD_WIDE_STRIP
+  // An even read returns from its bank three cycles after the request and
+  // the registered multiplexer adds the fourth. The odd read four cycles
+  // later takes the upper half of the same word, which the bank's
+  // read-data register still holds.
+  logic [3:1]       read_valid;
+  logic [1:0]       read_bank [3:1];
+  logic [3:1]       read_upper;
+  logic             data_clk;
+  logic [127:0]     read_word;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      read_valid <= '0;
+    else
+      read_valid <= {read_valid[2:1], strip_rd_req};
+  end
+
+  always_ff @(posedge clk) begin
+    read_bank[1] <= strip_rd_slot[1:0];
+    read_bank[2] <= read_bank[1];
+    read_bank[3] <= read_bank[2];
+    read_upper   <= {read_upper[2:1], strip_rd_beat[0]};
+  end
+
+  sfd_clock_gate u_data_gate (
+    .clk     (clk),
+    .en      (read_valid[3]),
+    .test_en (test_en),
+    .gclk    (data_clk)
+  );
+
+  assign read_word = bank_rdata[read_bank[3]];
+
+  always_ff @(posedge data_clk) begin
+    strip_rd_data <= read_upper[3] ? read_word[127:64] : read_word[63:0];
+  end
+`else
   // The banks answer three cycles after the request and the registered
   // multiplexer adds the fourth.
   logic [3:1]       read_valid;
@@ -166,6 +259,7 @@ module sfd_strip_buffer (
   always_ff @(posedge data_clk) begin
     strip_rd_data <= bank_rdata[read_bank[3]];
   end
+`endif
 
   // ----------------------------------------------------------------
   // Assertions
@@ -179,5 +273,35 @@ module sfd_strip_buffer (
         else $error("sfd_strip_buffer: release of a row that is not held");
     end
   end
+
+`ifdef SFD_WIDE_STRIP
+  // Order rule of the odd reads. An odd read takes its half from the word
+  // that the even read of the same line and the beat below loaded, so it
+  // must follow that read by four cycles with no read between. The
+  // registers below feed the check alone, so synthesis removes them.
+  logic       read_four_before;
+  logic [5:0] last_slot;
+  logic [4:0] last_beat;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      read_four_before <= 1'b0;
+    else
+      read_four_before <= read_valid[3];
+  end
+
+  always_ff @(posedge clk) begin
+    if (strip_rd_req) begin
+      last_slot <= strip_rd_slot;
+      last_beat <= strip_rd_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~rst & strip_rd_req & strip_rd_beat[0])
+      assert (read_four_before & ~|read_valid & (last_slot == strip_rd_slot) & (last_beat == {strip_rd_beat[4:1], 1'b0}))
+        else $error("sfd_strip_buffer: odd read of line %0d beat %0d not four cycles after the even read of its word", strip_rd_slot, strip_rd_beat);
+  end
+`endif
 
 endmodule
