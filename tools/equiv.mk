@@ -5,8 +5,7 @@
 # Libraries, SS corner, unpacked for the checker
 EQUIV_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
                 $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
-              $(foreach memory,fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x46,\
-                $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(memory).lib)
+              $(foreach memory,$(MEMORIES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(memory).lib)
 
 # $(call equivalence,NETLIST,STAGES,FOLDER) proves NETLIST, with the scan
 # outputs taken off, equal to the RTL after both resets. STAGES is the

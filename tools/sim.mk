@@ -42,3 +42,8 @@ XPROP_SIM_FLAGS = --seed 1 --threads $(CHECK_THREADS) --timescale 1ns/1ps -nospe
 
 # $(call xprop_sim,TOP,FILES,LIBRARY_FILES,LOG)
 xprop_sim = poppy sim $(XPROP_SIM_FLAGS) --top $(1) $(2) $(addprefix -v ,$(3)) > $(4) 2>&1
+
+# $(call unit_sim,TOP,FILES,PLUSARGS,LOG), a unit bench of the RTL with
+# the level's defines, in four states
+unit_sim = poppy sim --seed 1 --threads 1 --timescale 1ns/1ps -nospecify $(addprefix -D ,$(RTL_DEFINES)) \
+           --top $(1) $(2) -v $(ICG_MODEL) $(3) > $(4) 2>&1

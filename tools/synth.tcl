@@ -14,13 +14,13 @@ set_thread_count $threads
 # LVT first, SLVT for paths that LVT cannot close. RVT is read for the
 # port drivers and the kit's clock gate only; layout uses it for hold
 # buffers and leakage. The macros' Liberty comes last because the first
-# file sets the units (ps, fF).
+# file sets the units (ps, fF). The Makefile names the level's memories.
 foreach vt {LVT SLVT RVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
     read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
   }
 }
-foreach memory {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x46} {
+foreach memory $::env(SFD_MEMORIES) {
   read_liberty $platform/lib/NLDM/$memory.lib
 }
 
