@@ -7,7 +7,9 @@
 # the pins of release 1.0's base. GRADE=fast builds the 1.20 GHz grade
 # there too. GRADE=base builds release 1.0's base, whose abstract gives
 # both that outline. `make tapeout-TARGET` is `make GRADE=tapeout TARGET`,
-# and `make fast-TARGET` the same for the grade.
+# and `make fast-TARGET` the same for the grade. GRADE=square builds the
+# tapeout base in a square outline, and GRADE=wide the tapeout base with
+# its strip buffer in four 256x128 memories, in release 1.0's outline.
 GRADE ?= base
 
 ifeq ($(GRADE),fast)
@@ -47,6 +49,21 @@ SIGNOFF_CONFIG := signoff/sfd_sq.toml
 PICTURE        := doc/layout_sq.png
 SPARE_PICTURE  := doc/spares_sq.png
 PLACE_FILES    := flow/spares.tcl flow/spare_settings.tcl
+else ifeq ($(GRADE),wide)
+DESIGN         := design_wide.json
+BUILD          := build/sfd_wide
+FUNC_SDC       := constraints/func.sdc
+SHIFT_SDC      := constraints/shift_tapeout.sdc
+GRADE_SETTINGS := flow/wide.tcl
+GRADE_INCLUDES := flow/tapeout.tcl
+SYNTH_BARRED   :=
+OUTLINE_LEF    := build/views/base/sfd_top.lef
+SIGNOFF_CONFIG := signoff/sfd_wide.toml
+PICTURE        := doc/layout_wide.png
+SPARE_PICTURE  := doc/spares_wide.png
+CONGESTION_MAP := doc/congestion_wide.png
+PLACE_FILES    := flow/spares.tcl flow/spare_settings.tcl
+MEMORIES       := fakeram_256x128 fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x46
 else ifeq ($(GRADE),base)
 DESIGN         := design_release10.json
 BUILD          := build/sfd
@@ -60,8 +77,12 @@ PICTURE        := build/sfd/layout.png
 SPARE_PICTURE  :=
 PLACE_FILES    :=
 else
-$(error GRADE is base, fast, tapeout or square, not $(GRADE))
+$(error GRADE is base, fast, tapeout, square or wide, not $(GRADE))
 endif
+
+# Memories whose views synthesis, layout and equivalence read
+MEMORIES  ?= fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x46
+export SFD_MEMORIES := $(MEMORIES)
 
 TOP       := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["top"])' 2>/dev/null)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
@@ -99,6 +120,9 @@ tapeout-%:
 square-%:
 	$(MAKE) GRADE=square $*
 
+wide-%:
+	$(MAKE) GRADE=wide $*
+
 .PHONY: synth floorplan place cts route repair finish ci-flow early check-floorplan check-floorplan-fails FORCE
 
 synth:     $(BUILD)/synth.v
@@ -107,7 +131,7 @@ place:     $(BUILD)/placed.odb
 cts:       $(BUILD)/cts.odb
 route:     $(BUILD)/routed.odb
 repair:    $(BUILD)/repaired.odb
-finish:    $(BUILD)/final.gds $(PICTURE) $(SPARE_PICTURE)
+finish:    $(BUILD)/final.gds $(PICTURE) $(SPARE_PICTURE) $(CONGESTION_MAP)
 
 # ------------------------------------------------------------------
 # Synthesis
@@ -236,7 +260,7 @@ $(BUILD)/trimmed.odb: $(BUILD)/trim.stamp
 # between the domains in shift, and their trimmed layouts are repaired
 # once more on the shift constraints. Release 1.0's base finishes from
 # its functional trim alone.
-ifneq ($(filter fast tapeout square,$(GRADE)),)
+ifneq ($(filter fast tapeout square wide,$(GRADE)),)
 FINISH_INPUT := $(BUILD)/trimmed_shift.odb
 
 $(BUILD)/trimmed_spef.stamp: $(BUILD)/trimmed.odb FORCE
@@ -260,9 +284,9 @@ endif
 # Leakage, on the parasitics that sign-off extracts
 # ------------------------------------------------------------------
 
-# The tapeout revision and its square derivative move logic cells with
-# setup slack to spare up one threshold before fill
-ifneq ($(filter tapeout square,$(GRADE)),)
+# The tapeout revision and its derivatives move logic cells with setup
+# slack to spare up one threshold before fill
+ifneq ($(filter tapeout square wide,$(GRADE)),)
 FINISH_INPUT := $(BUILD)/leakage.odb
 
 $(BUILD)/trimmed_shift_spef.stamp: $(BUILD)/trimmed_shift.odb FORCE
@@ -297,12 +321,17 @@ $(PICTURE): $(BUILD)/final.odb flow/picture.tcl
 
 # The grade's spare clusters over its placed cells and memories
 CELL_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-             $(foreach memory,fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x46,\
-               $(FLOW_HOME)/platforms/asap7/lef/$(memory).lef)
+             $(foreach memory,$(MEMORIES),$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef)
 
 ifneq ($(SPARE_PICTURE),)
 $(SPARE_PICTURE): $(BUILD)/final.odb scripts/spare_picture.py
 	python3 scripts/spare_picture.py $(BUILD)/final.def $@ $(CELL_LEFS)
+endif
+
+# Demand of the global route's guides on the tracks of each gcell
+ifneq ($(CONGESTION_MAP),)
+$(CONGESTION_MAP): $(BUILD)/routed.odb scripts/congestion_map.py scripts/spare_picture.py
+	python3 scripts/congestion_map.py $(BUILD)/route_guides.txt $(BUILD)/routed.def $@ $(CELL_LEFS) | tee $(BUILD)/congestion_map.txt
 endif
 
 # ------------------------------------------------------------------
@@ -361,7 +390,23 @@ build/sfd/timing/at_fast_SS.txt: build/sfd/final.spef flow/timing.tcl $(SDC_FILE
 check-floorplan: $(BUILD)/placed.odb
 	@$(call layout_check,check_floorplan,scripts/check_floorplan.tcl,$(BUILD)/placed.odb)
 
-ifneq ($(OUTLINE_LEF),)
+ifeq ($(GRADE),wide)
+
+# The check must fail on a layout with one pin moved off the base's
+# place, and on one that breaks the derivative's memory count, pin
+# clearance, M7 pair and utilization rules
+check-floorplan-fails: $(BUILD)/placed.odb
+	$(call layout,bad_pin,tests/cases/bad_pin.tcl)
+	@$(call expect_failure,floorplan,$(call layout_check,check_bad_pin,scripts/check_floorplan.tcl,$(BUILD)/bad_pin.odb),$(BUILD)/check_bad_pin.log,^floorplan check: 1 misses)
+	@grep -q '^MISS  [0-9]* pins of $(notdir $(OUTLINE_LEF)), 1 moved or reshaped defect_valid,' $(BUILD)/check_bad_pin.log || \
+	  { echo "the floorplan check missed the moved pin"; exit 1; }
+	$(call layout,bad_wide,tests/cases/bad_wide.tcl)
+	@$(call expect_failure,floorplan,$(call layout_check,check_bad_wide,scripts/check_floorplan.tcl,$(BUILD)/bad_wide.odb),$(BUILD)/check_bad_wide.log,^floorplan check: [0-9]+ misses)
+	@for miss in '^MISS  15 macros, 16 planned' '^MISS  west pins clear of the memories' '^MISS  an M7 VDD and VSS strap over every memory' \
+	             '^MISS  starting utilization'; do \
+	  grep -q "$$miss" $(BUILD)/check_bad_wide.log || { echo "the floorplan check missed: $$miss"; exit 1; }; done
+
+else ifneq ($(OUTLINE_LEF),)
 
 # The check must fail on a layout with one pin moved off the base's place
 check-floorplan-fails: $(BUILD)/placed.odb

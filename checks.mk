@@ -130,18 +130,21 @@ FROZEN_LIST    := signoff/release-1.0.sha256
 FROZEN_GRADE   := signoff/release-1.2.sha256
 FROZEN_TAPEOUT := signoff/release-1.4.sha256
 FROZEN_SQUARE  := signoff/release-1.5.sha256
+FROZEN_NETLIST := signoff/netlists-1.5.sha256
 FROZEN_BAD     := $(CHECKS)/frozen_bad
 
 # The base and its ECO as released in 1.0, whose base gives the outline,
 # the grade as released in 1.2, from which the grade's metal-only change
 # starts, the 1.06 GHz tapeout revisions as released in 1.4 and the
-# square derivative as released in 1.5
+# square derivative as released in 1.5, with the netlists of the tapeout
+# base and the grade, which the wide derivative's define must not reach
 check-frozen:
 	@status=0; \
 	scripts/check_frozen.sh $(FROZEN_LIST) || status=1; \
 	scripts/check_frozen.sh $(FROZEN_GRADE) || status=1; \
 	scripts/check_frozen.sh $(FROZEN_TAPEOUT) || status=1; \
 	scripts/check_frozen.sh $(FROZEN_SQUARE) || status=1; \
+	scripts/check_frozen.sh $(FROZEN_NETLIST) || status=1; \
 	exit $$status
 
 # A copy of the files in which the base's DEF has one line more
@@ -160,7 +163,7 @@ check-frozen-fails:
 # its square derivative
 # ------------------------------------------------------------------
 
-ifneq ($(filter fast tapeout square,$(GRADE)),)
+ifneq ($(filter fast tapeout square wide,$(GRADE)),)
 
 .PHONY: check-spares-placed check-spares check-spares-fails
 
@@ -188,5 +191,63 @@ check-spares-fails: $(BUILD)/placed.def
 	[ -n "$$removed" ] && [ -n "$$moved" ] && \
 	  grep -Eq "^MISS  spare cells as in .* removed [0-9]+ \($${removed}_.*moved 1 \($${moved}\)" $(SPARES_BAD)/check_bad_spares.log || \
 	  { echo "the spare check missed the removed cluster or the moved cell"; exit 1; }
+
+endif
+
+# ------------------------------------------------------------------
+# Unit bench of the wide derivative's strip buffer
+# ------------------------------------------------------------------
+
+ifeq ($(GRADE),wide)
+
+STRIP_BENCH   := tests/sfd_strip_tb.sv
+STRIP_FILES   := rtl/sfd_pkg.sv rtl/sfd_clock_gate.sv rtl/sfd_sram_256x128.sv rtl/sfd_strip_buffer.sv \
+                 macros/fakeram_256x128.v $(STRIP_BENCH)
+STRIP_CASES   := basic swath_reset core_reset backpressure read_collision wrap
+STRIP_RUNS    := $(addprefix check-strip-,$(STRIP_CASES))
+STRIP_LOGS     = $(CHECKS)/strip
+
+.PHONY: check-strip check-strip-fails $(STRIP_RUNS)
+
+# $(call strip_sim,CASE,LOG)
+strip_sim = $(call unit_sim,sfd_strip_tb,$(STRIP_FILES),+test=$(1),$(2))
+
+# Each case must exit 0 and close on its pass line with a read checked
+check-strip: $(STRIP_RUNS)
+
+$(STRIP_RUNS): check-strip-%: $(STRIP_FILES)
+	@mkdir -p $(STRIP_LOGS)
+	@$(call strip_sim,$*,$(STRIP_LOGS)/$*.log); \
+	status=$$?; grep -E "^(MISS|info|strip bench:)" $(STRIP_LOGS)/$*.log; \
+	if [ $$status -ne 0 ] || ! grep -Eq "^strip bench: $* pass, [1-9][0-9]* reads checked" $(STRIP_LOGS)/$*.log; then \
+	  tail -n 5 $(STRIP_LOGS)/$*.log; echo "the strip bench failed $*, see $(STRIP_LOGS)/$*.log"; exit 1; \
+	fi
+
+# Beat 9 of line 3 is requested without its even partner. The order
+# assertion must fail the run, and the bench must reach its own closing
+# line without a miss.
+STRIP_ORDER_MESSAGE := sfd_strip_buffer: odd read of line 3 beat 9 not four cycles after
+
+# A copy of the RTL whose odd reads also request their memory. The
+# data stay right, so only the memory monitor of the bench can fail it.
+STRIP_RTL         := rtl/sfd_strip_buffer.sv
+STRIP_FAULT       := $(CHECKS)/strip_fault
+STRIP_PATCH       := tests/cases/strip_odd_read.patch
+STRIP_FAULT_FILES := $(patsubst $(STRIP_RTL),$(STRIP_FAULT)/$(STRIP_RTL),$(STRIP_FILES))
+STRIP_ODD_MESSAGE := ^MISS  cycle [0-9]+: memory [0-3] requested \(we 0\) with the odd read
+
+check-strip-fails: $(STRIP_FILES) $(STRIP_PATCH)
+	@mkdir -p $(STRIP_LOGS)
+	@$(call expect_failure,strip order,$(call strip_sim,order_bad,$(STRIP_LOGS)/order_bad.log),$(STRIP_LOGS)/order_bad.log,$(STRIP_ORDER_MESSAGE))
+	@grep -E "^(MISS|strip bench:)" $(STRIP_LOGS)/order_bad.log; \
+	if grep -q "^MISS" $(STRIP_LOGS)/order_bad.log \
+	   || ! grep -q "^strip bench: order_bad issued 2 requests out of order" $(STRIP_LOGS)/order_bad.log; then \
+	  echo "the strip bench failed the bad case on a check of its own"; exit 1; \
+	fi
+	@rm -rf $(STRIP_FAULT) && mkdir -p $(STRIP_FAULT)
+	@cp --parents $(STRIP_RTL) $(STRIP_FAULT)
+	patch -p1 --no-backup-if-mismatch -d $(STRIP_FAULT) < $(STRIP_PATCH)
+	@$(call expect_failure,strip memory,$(call unit_sim,sfd_strip_tb,$(STRIP_FAULT_FILES),+test=basic,$(STRIP_FAULT)/basic.log),$(STRIP_FAULT)/basic.log,$(STRIP_ODD_MESSAGE))
+	@grep -E "^(MISS|info)" $(STRIP_FAULT)/basic.log | head -n 4
 
 endif

@@ -16,7 +16,7 @@ eco check-eco check-eco-fails:
 
 else
 
-ECO       := $(if $(filter tapeout,$(GRADE)),build/eco_tapeout,build/eco)
+ECO       := $(if $(filter tapeout wide,$(GRADE)),build/eco_$(GRADE),build/eco)
 ECO_BASE  := $(BUILD)/final.odb
 BASE_DEF   = $(basename $(ECO_BASE)).def
 ECO_SHIFT := $(shell sed -n 's/^set eco_shift *//p' flow/settings.tcl)

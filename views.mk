@@ -54,6 +54,9 @@ $(eval $(call revision_views,tapeout,$(BUILD)/final.odb,$(BUILD)/final.gds,const
 $(eval $(call revision_views,tapeout_eco,$(ECO)/final.odb,$(ECO)/final.gds,eco/func.sdc,$(ECO)/final.spef))
 else ifeq ($(GRADE),square)
 $(eval $(call revision_views,square,$(BUILD)/final.odb,$(BUILD)/final.gds,constraints/func.sdc,$(BUILD)/final.spef))
+else ifeq ($(GRADE),wide)
+$(eval $(call revision_views,wide,$(BUILD)/final.odb,$(BUILD)/final.gds,constraints/func.sdc,$(BUILD)/final.spef))
+$(eval $(call revision_views,wide_eco,$(ECO)/final.odb,$(ECO)/final.gds,eco/func.sdc,$(ECO)/final.spef))
 else
 $(eval $(call revision_views,base,$(BUILD)/final.odb,$(BUILD)/final.gds,constraints/func.sdc,$(BUILD)/final.spef))
 $(eval $(call revision_views,eco,$(ECO)/final.odb,$(ECO)/final.gds,eco/func.sdc,$(ECO)/final.spef))
@@ -172,11 +175,17 @@ check-views-fails: $(VIEW_CHECK_BASE)/final.def $(VIEW_CHECK_VIEWS)/tapeout/$(TO
 
 else
 
-# Release 1.0's revisions, or the tapeout revisions, whose base has its
-# pins checked against release 1.0's abstract too
+# Release 1.0's revisions, or the tapeout revisions and the wide
+# derivative's, whose base has its pins checked against release 1.0's
+# abstract too. Their ECO revisions are both held to that abstract with
+# the same shift, so their pins are equal.
 ifeq ($(GRADE),tapeout)
 VIEW_BASE_REVISION := tapeout
 VIEW_ECO_REVISION  := tapeout_eco
+VIEW_BASE_PINS     := $(VIEW_CHECK_VIEWS)/base/$(TOP).lef
+else ifeq ($(GRADE),wide)
+VIEW_BASE_REVISION := wide
+VIEW_ECO_REVISION  := wide_eco
 VIEW_BASE_PINS     := $(VIEW_CHECK_VIEWS)/base/$(TOP).lef
 else
 VIEW_BASE_REVISION := base

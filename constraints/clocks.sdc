@@ -31,7 +31,7 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-set memories [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeregfile_128x64 */fakeregfile_32x46}]
+set memories [get_lib_cells {*/fakeram_256x* */fakeram7_256x32 */fakeregfile_128x64 */fakeregfile_32x46}]
 
 # The memories have a typical view only, so they take twice the derate
 set_timing_derate -early 0.90 -cell_delay $memories

@@ -61,6 +61,15 @@ if {$gates_by_sinks} {
     if {![string match ICG* [[$inst getMaster] getName]]} {
       continue
     }
+    set kept 0
+    foreach pattern $gates_in_place {
+      if {[name_matches $pattern [$inst getName]]} {
+        set kept 1
+      }
+    }
+    if {$kept} {
+      continue
+    }
     set output [$inst findITerm GCLK]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} {
       continue
@@ -263,3 +272,28 @@ stage_summary cts [expr {[clock seconds] - $stage_start}]
 
 write_db  $build_dir/cts.odb
 write_def $build_dir/cts.def
+
+# ------------------------------------------------------------------
+# The ECO revision's budgets on this tree
+# ------------------------------------------------------------------
+
+# An ECO revision freezes this tree, so a level that asks for it is
+# judged here under the ECO's tighter port budgets too, once the
+# database is written
+if {$tree_eco_sdc ne ""} {
+  foreach clock {clk_core clk_pix} {
+    unset_input_delay  -clock $clock $inputs
+    unset_output_delay -clock $clock [all_outputs]
+  }
+  source $tree_eco_sdc
+  set_propagated_clock [all_clocks]
+  report_checks -path_delay max -corner SS -group_path_count 10 -fields {slew cap fanout} \
+    -digits 1 > $build_dir/cts_eco_paths.txt
+  puts "cts: under $tree_eco_sdc worst setup slack at SS [format %.1f [worst_slack -max -corner SS]] ps"
+  foreach {label ports} {{defect stream in} defect_ready {defect stream out} {defect_valid defect_data*}
+                         {capture in} cap_in_* {capture out} cap_out_*} {
+    set from_to [expr {[string match *out $label] ? "-to" : "-from"}]
+    set path [lindex [find_timing_paths -path_delay max -corner SS $from_to [get_ports $ports]] 0]
+    puts [format "cts: under %s %-18s setup at SS %.1f ps" $tree_eco_sdc $label [get_property $path slack]]
+  }
+}

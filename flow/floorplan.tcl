@@ -157,7 +157,7 @@ foreach row [concat $macro_rows $macro_columns] {
     lappend members {*}$taken
   }
   if {$group_index < $row_total} {
-    lappend row_macros [list $band $edge $align $members]
+    lappend row_macros [list $band $edge $align $members $x_offset]
   } else {
     lappend column_macros [list $band $edge $align $members $x_offset $y_offset]
   }
@@ -355,16 +355,24 @@ proc pin_track_shift {master y upwards} {
   error "[$master getName] has no signal pin"
 }
 
+# Rows between the core's west edge and a row set in from it are
+# removed where they are narrower than this, in microns
+set short_row_width 5.0
+set row_blockages {}
 foreach row $row_macros {
-  lassign $row band edge align members
+  lassign $row band edge align members x_offset
   set band_x0 [lindex $band_edges [expr {$band - 1}]]
   set band_x1 [lindex $band_edges $band]
   set width [expr {[row_width $members] - 2.0 * $halo}]
 
-  # A row at the core's west or east edge stands flush with it
+  # A row at the core's west or east edge stands flush with it, or as
+  # far in as its settings give
+  if {$x_offset eq ""} {
+    set x_offset 0.0
+  }
   switch $align {
-    west    { set x $core_x0 }
-    east    { set x [expr {$core_x1 - $width}] }
+    west    { set x [expr {$core_x0 + $x_offset}] }
+    east    { set x [expr {$core_x1 - $width - $x_offset}] }
     default { set x [expr {($band_x0 + $band_x1 - $width) / 2.0}] }
   }
 
@@ -405,6 +413,14 @@ foreach row $row_macros {
     set orient [expr {$paired ? "MY" : "R0"}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
     puts [format "floorplan: %-44s %-18s %-3s at %7.2f %7.2f" $name [$master getName] $orient $x $y]
+
+    if {$index == 0 && $align eq "west" && $x_offset > 0.0 && $x - $halo - $core_x0 < $short_row_width} {
+      if {$edge eq "south"} {
+        lappend row_blockages [list $core_x0 $core_y0 [expr {$x - $halo}] [expr {$y + $macro_height + $halo}]]
+      } else {
+        lappend row_blockages [list $core_x0 [expr {$y - $halo}] [expr {$x - $halo}] $core_y1]
+      }
+    }
 
     set x [expr {$x + $macro_width}]
     if {$paired} {
@@ -482,6 +498,31 @@ if {[llength $faults]} {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $halo -halo_width_y $halo
 
+# The short rows between the core's west edge and a row set in from it
+# are removed with their taps. Only the west pins' wires pass there.
+foreach box $row_blockages {
+  lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
+  set rows 0
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if {[$bounds xMin] >= $x0 && [$bounds xMax] <= $x1 && [$bounds yMin] >= $y0 && [$bounds yMax] <= $y1} {
+      odb::dbRow_destroy $row
+      incr rows
+    }
+  }
+  set taps 0
+  foreach inst [$block getInsts] {
+    set bounds [$inst getBBox]
+    if {[[$inst getMaster] getName] eq $tap_cell && [$bounds xMin] >= $x0 && [$bounds xMax] <= $x1 \
+        && [$bounds yMin] >= $y0 && [$bounds yMax] <= $y1} {
+      odb::dbInst_destroy $inst
+      incr taps
+    }
+  }
+  puts [format "floorplan: %d rows and %d taps removed in x %.3f .. %.3f, y %.3f .. %.3f um" $rows $taps \
+    [lindex $box 0] [lindex $box 2] [lindex $box 1] [lindex $box 3]]
+}
+
 # ------------------------------------------------------------------
 # Capture stages
 # ------------------------------------------------------------------
@@ -505,6 +546,27 @@ foreach {stage y0 y1} [list stage1 $core_y0 [expr {$core_y0 + $capture_depth}] \
     error "no capture register matches u_capture.${stage}_*"
   }
   puts "floorplan: $count capture registers in capture_$stage"
+}
+
+# Registers that a level's settings keep in a region of their own, with
+# corners in microns
+foreach region_spec $register_regions {
+  lassign $region_spec name x0 y0 x1 y1 pattern
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+                            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[name_matches $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  if {!$count} {
+    error "no register matches $pattern"
+  }
+  puts [format "floorplan: %d registers in %s, x %.2f .. %.2f, y %.2f .. %.2f um" $count $name $x0 $x1 $y0 $y1]
 }
 
 # ------------------------------------------------------------------
@@ -675,6 +737,24 @@ foreach bterm [$block getBTerms] {
   if {![llength [$bterm getBPins]]} {
     error "port [$bterm getName] has no pin"
   }
+}
+
+# Pin access before placement, on the edges where a level moves its
+# memories in front of pins that it takes from an abstract
+if {[llength $pin_clearance_edges]} {
+  set faults {}
+  foreach fault [pin_clearance_faults $block $macro_halo] {
+    lassign $fault port side gap
+    if {$side in $pin_clearance_edges} {
+      lappend faults $fault
+    } else {
+      puts [format "floorplan: %s on the %s edge stands %.3f um in front of a memory" $port $side $gap]
+    }
+  }
+  if {[llength $faults]} {
+    error "[llength $faults] pins in front of a memory within $macro_halo um of the core edge, such as [lrange $faults 0 3]"
+  }
+  puts "floorplan: every pin on the [join $pin_clearance_edges {, }] edge clear of the memories by $macro_halo um"
 }
 
 # ------------------------------------------------------------------

@@ -2,8 +2,9 @@
 # measure.tcl : free tracks and band densities of a layout
 # ==================================================================
 
-# Horizontal tracks of one layer inside a box that no supply wire, pin
-# or obstruction touches over the box's whole width.
+# Tracks of one layer inside a box that no supply wire, pin or
+# obstruction touches over the box's whole width, or its whole height
+# on a vertical layer.
 proc free_tracks {block layer_name x0 y0 x1 y1} {
   set dbu   [$block getDbUnitsPerMicron]
   set layer [[$block getTech] findLayer $layer_name]
@@ -57,6 +58,27 @@ proc free_tracks {block layer_name x0 y0 x1 y1} {
   }
 
   set free 0
+  if {[$layer getDirection] eq "VERTICAL"} {
+    set bottom [expr {round($y0 * $dbu)}]
+    set top    [expr {round($y1 * $dbu)}]
+    foreach x [$grid getGridX] {
+      if {$x < $left || $x > $right} {
+        continue
+      }
+      set blocked 0
+      foreach shape $shapes {
+        lassign $shape sx0 sy0 sx1 sy1
+        if {$sy1 > $bottom && $sy0 < $top && $sx0 < $x + $half && $sx1 > $x - $half} {
+          set blocked 1
+          break
+        }
+      }
+      if {!$blocked} {
+        incr free
+      }
+    }
+    return $free
+  }
   foreach y [$grid getGridY] {
     if {$y < $y0 * $dbu || $y > $y1 * $dbu} {
       continue
@@ -152,6 +174,54 @@ proc macro_faults {block} {
       }
     }
     lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $faults
+}
+
+# Pins in front of a memory that stands less than CLEARANCE from the
+# core edge behind them, within CLEARANCE beyond its ends: {port side
+# gap}, with the gap in microns. Such a pin has little room to leave its
+# layer.
+proc pin_clearance_faults {block clearance} {
+  set dbu  [$block getDbUnitsPerMicron]
+  set die  [$block getDieArea]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set reach [expr {round($clearance * $dbu)}]
+  set faults {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach macro $macros {
+        lassign $macro x0 y0 x1 y1
+        if {[$box xMin] == [$die xMin] && $y >= $y0 - $reach && $y <= $y1 + $reach} {
+          set side west
+          set gap [expr {$x0 - [$core xMin]}]
+        } elseif {[$box xMax] == [$die xMax] && $y >= $y0 - $reach && $y <= $y1 + $reach} {
+          set side east
+          set gap [expr {[$core xMax] - $x1}]
+        } elseif {[$box yMin] == [$die yMin] && $x >= $x0 - $reach && $x <= $x1 + $reach} {
+          set side south
+          set gap [expr {$y0 - [$core yMin]}]
+        } elseif {[$box yMax] == [$die yMax] && $x >= $x0 - $reach && $x <= $x1 + $reach} {
+          set side north
+          set gap [expr {[$core yMax] - $y1}]
+        } else {
+          continue
+        }
+        if {$gap < $reach} {
+          lappend faults [list [$bterm getName] $side [expr {$gap / double($dbu)}]]
+        }
+      }
+    }
   }
   return $faults
 }

@@ -96,5 +96,27 @@ if {$north_keepout > 0} {
   }
 }
 
+# ------------------------------------------------------------------
+# Pin access over the westmost memory
+# ------------------------------------------------------------------
+
+# Where memories stand in front of the pins, the pins' wires cross the
+# westmost memory on M5 and M6 and pass west of it on M5
+if {"west" in $pin_clearance_edges} {
+  set dbu [$block getDbUnitsPerMicron]
+  set west ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && ($west eq "" || [[$inst getBBox] xMin] < [[$west getBBox] xMin])} {
+      set west $inst
+    }
+  }
+  set box [$west getBBox]
+  lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }] x0 y0 x1 y1
+  foreach layer {M5 M6} {
+    puts "pdn: [free_tracks $block $layer $x0 $y0 $x1 $y1] free $layer tracks over [string map {\\ {}} [$west getName]]"
+  }
+  puts "pdn: [free_tracks $block M5 0.0 $y0 $x0 $y1] free M5 tracks between the west edge and it"
+}
+
 write_db  $build_dir/pdn.odb
 write_def $build_dir/pdn.def

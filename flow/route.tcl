@@ -132,6 +132,11 @@ set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion.rpt
 
+# The guides give the congestion map, where a level asks for one
+if {$route_guides_kept} {
+  write_guides $build_dir/route_guides.txt
+}
+
 check_placement -verbose
 global_connect
 set faults [supply_faults $block]

@@ -26,7 +26,13 @@ proc name_matches {pattern name} {
 
 set tech_lef   $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs  [lmap vt {L SL R} { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
-set memories   {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x46}
+
+# The level's memories, which the Makefile names
+if {[info exists ::env(SFD_MEMORIES)]} {
+  set memories $::env(SFD_MEMORIES)
+} else {
+  set memories {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x46}
+}
 set macro_lefs [lmap memory $memories { string cat $platform/lef/$memory.lef }]
 set cell_gds   [lmap vt {L SL R} { string cat $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
 
@@ -110,6 +116,16 @@ set pin_channel {
 }
 
 set macro_halo 2.0
+
+# Regions of registers that a level places apart: name, corners in
+# microns and an instance name pattern
+set register_regions {}
+
+# Memories that the level holds, and the edges on which the floorplan and
+# its check hold every pin clear of a memory within the halo of the core
+# edge
+set memory_count        20
+set pin_clearance_edges {}
 
 # Pairs stand back to back this far apart. The memories' supply pins on
 # M4 are wide metal, which needs 72 nm to the next memory's obstruction.
@@ -225,7 +241,12 @@ set memory_buffers_apart 0
 # drive before the tree is built, where a level asks for it, and the
 # tree builder's further options
 set gates_by_sinks       0
+set gates_in_place       {}
 set tree_options         {}
+
+# Constraints of an ECO revision that freezes the tree, reported at the
+# tree stage too, where a level asks for it
+set tree_eco_sdc         ""
 
 set cts_setup_margin     10
 set cts_hold_margin      2
@@ -260,6 +281,9 @@ set route_time_limit   3600
 
 # Tracks of the layer above kept free on each side of a memory pin column
 set pin_keepout_tracks 2
+
+# The global route's guides kept for a congestion map
+set route_guides_kept  0
 
 # ------------------------------------------------------------------
 # Repair on the routed database

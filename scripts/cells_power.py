@@ -9,7 +9,7 @@ import re
 import sys
 from pathlib import Path
 
-MEMORIES = ("fakeram_256x64", "fakeram7_256x32", "fakeregfile_128x64", "fakeregfile_32x46")
+MEMORIES = ("fakeram_256x64", "fakeram_256x128", "fakeram7_256x32", "fakeregfile_128x64", "fakeregfile_32x46")
 STANDARD = re.compile(r"^\w+_ASAP7_75t_(SL|L|R)$")
 TOLERANCE_MW = 0.01
 

@@ -135,7 +135,7 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-verdict [expr {[llength $macros] == 20}] "[llength $macros] macros, 20 planned"
+verdict [expr {[llength $macros] == $memory_count}] "[llength $macros] macros, $memory_count planned"
 
 set faults [macro_faults $block]
 verdict [expr {![llength $faults]}] "macros upright, fixed on the grid, inside the core, apart [lrange $faults 0 5]"
@@ -225,6 +225,22 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict [expr {![llength $wrong]}] "every signal pin on its side [lrange $wrong 0 5]"
+
+# Pins clear of a memory that stands within the halo of the core edge
+# behind them, on the edges where a level moves its memories in front of
+# pins that it takes from an abstract
+if {[llength $pin_clearance_edges]} {
+  set faults {}
+  foreach fault [pin_clearance_faults $block $macro_halo] {
+    lassign $fault port side gap
+    if {$side in $pin_clearance_edges} {
+      lappend faults $fault
+    } else {
+      puts [format "info  %s on the %s edge stands %.3f um in front of a memory" $port $side $gap]
+    }
+  }
+  verdict [expr {![llength $faults]}] "$pin_clearance_edges pins clear of the memories by $macro_halo um [lrange $faults 0 3]"
+}
 
 # Die and every signal pin of a grade against the abstract it must fit,
 # in database units

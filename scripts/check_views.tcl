@@ -15,7 +15,8 @@ lassign [split $::env(SFD_VIEW_STEP) _] step corner
 # East shift of the north capture pins against the base's abstract. The
 # square derivative has no ECO and pins of its own, so no other abstract
 # is given for it.
-set pin_shifts [dict create base 0.0 eco $eco_shift fast 0.0 fast_eco 0.0 tapeout 0.0 tapeout_eco $eco_shift square 0.0]
+set pin_shifts [dict create base 0.0 eco $eco_shift fast 0.0 fast_eco 0.0 tapeout 0.0 tapeout_eco $eco_shift square 0.0 \
+                  wide 0.0 wide_eco $eco_shift]
 if {![dict exists $pin_shifts $revision]} {
   error "unknown revision $revision, not one of [dict keys $pin_shifts]"
 }

@@ -69,6 +69,14 @@ chain_result() {
 mkdir -p build/signoff
 function_checks=lock,design,bench,coverage,mutants
 
+# The wide strip derivative's RTL differs from the base's, so its
+# function and the strip buffer's unit bench start first, in the
+# background
+background_chain "wide-function=signoff_step signoff/sfd_wide.toml build/signoff/ci-wide-function --only $function_checks" \
+                 "wide-strip-bench=make wide-check-strip" \
+                 "wide-strip-bench-fails=make wide-check-strip-fails" &
+wide_function_chain=$!
+
 # Function of the 1.20 GHz grade, beside the base's steps
 signoff_step signoff/sfd_fast.toml build/signoff/ci-fast-function --only $function_checks \
   > build/signoff/ci-fast-function.out 2>&1 &
@@ -87,6 +95,15 @@ step function signoff_step signoff/sfd.toml build/signoff/ci-function --only $fu
 # outline, which builds release 1.0's base to its abstract first, with
 # the floorplan and spare checks
 step flow make tapeout-ci-flow
+
+# The wide derivative's flow through placement in the same outline,
+# whose abstract the step above built, with its floorplan check,
+# equivalence and early sign-off, in the background
+background_chain "wide-flow=make wide-ci-flow" \
+                 "wide-floorplan-check-fails=make wide-check-floorplan-fails" \
+                 "wide-equivalence=make wide-equiv" \
+                 "wide-early=make wide-early" &
+wide_flow_chain=$!
 
 # The square derivative takes the tapeout base's netlist, so its function
 # is not checked again. Its flow through placement, floorplan and spare
@@ -125,6 +142,14 @@ step fast-eco-early make fast-eco-early
 # The square derivative's steps, from the background
 for target in square-flow square-floorplan-check-fails square-spare-check square-spare-check-fails square-early; do
   step $target chain_result $target $square_chain
+done
+
+# The wide derivative's steps, from the background
+for target in wide-function wide-strip-bench wide-strip-bench-fails; do
+  step $target chain_result $target $wide_function_chain
+done
+for target in wide-flow wide-floorplan-check-fails wide-equivalence wide-early; do
+  step $target chain_result $target $wide_flow_chain
 done
 
 echo

@@ -13,7 +13,7 @@ import tomllib
 from collections import defaultdict
 from pathlib import Path
 
-MEMORIES = ("fakeram_256x64", "fakeram7_256x32", "fakeregfile_128x64", "fakeregfile_32x46")
+MEMORIES = ("fakeram_256x64", "fakeram_256x128", "fakeram7_256x32", "fakeregfile_128x64", "fakeregfile_32x46")
 PHYSICAL = ("FILLER", "TAPCELL", "DECAP")
 STANDARD = re.compile(r"^(\w+_ASAP7_75t_)(SL|L|R)$")
 COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")

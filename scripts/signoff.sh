@@ -130,6 +130,17 @@ step square-spares      make square-check-spares
 step square-spares-bad  make square-check-spares-fails
 
 # ------------------------------------------------------------------
+# The wide strip derivative of the tapeout base and its ECO, in the
+# same outline, from its own RTL
+# ------------------------------------------------------------------
+
+wide=build/sfd_wide/final.odb
+step wide-layout        make wide-finish THREADS="$threads"
+step wide-eco-layout    make wide-eco THREADS="$threads"
+step wide-timing        make -j 4 wide-timing wide-eco-timing THREADS=2
+step wide-views         make wide-views
+
+# ------------------------------------------------------------------
 # The 1.20 GHz grade, in the base's outline and on its pins
 # ------------------------------------------------------------------
 
@@ -177,11 +188,32 @@ step signoff-sfd_sq     background_step $sfd_sq_run build/signoff/sfd_sq.step
 step square-cells-power make square-check-cells-power POWER_RUN=build/signoff/sfd_sq POWER_TARGET=18.48
 step square-cells-power-bad make square-check-cells-power-fails POWER_RUN=build/signoff/sfd_sq POWER_TARGET=18.48
 
-# Two sign-off runs of this block fit side by side in memory (run 020)
+# Two sign-off runs of this block fit side by side in memory (run 020).
+# The wide derivative's own checks run beside the first two.
 signoff_level signoff/sfd.toml build/signoff/sfd $flags > build/signoff/sfd.step 2>&1 &
 sfd_run=$!
 signoff_level signoff/sfd_eco.toml build/signoff/sfd_eco $flags > build/signoff/sfd_eco.step 2>&1 &
 sfd_eco_run=$!
+step wide-floorplan     make wide-check-floorplan
+step wide-floorplan-bad make wide-check-floorplan-fails
+step wide-strip-bench   make wide-check-strip
+step wide-strip-bench-bad make wide-check-strip-fails
+step wide-equivalence   make wide-equiv
+step wide-scan          make wide-check-scan LAYOUT=$wide
+step wide-scan-bad      make wide-check-scan-fails LAYOUT=$wide
+step wide-four-state    make wide-check-xprop
+step wide-four-state-bad make wide-check-xprop-fails
+step wide-skew          make wide-check-skew LAYOUT=$wide
+step wide-skew-bad      make wide-check-skew-fails LAYOUT=$wide
+step wide-vt            make wide-check-vt LAYOUT=$wide
+step wide-vt-bad        make wide-check-vt-fails LAYOUT=$wide
+step wide-eco           make wide-check-eco
+step wide-eco-bad       make wide-check-eco-fails
+step wide-views-check   make wide-check-views
+step wide-views-check-bad make wide-check-views-fails
+step wide-spares-placed make wide-check-spares-placed
+step wide-spares        make wide-check-spares
+step wide-spares-bad    make wide-check-spares-fails
 step signoff-sfd        background_step $sfd_run build/signoff/sfd.step
 step signoff-sfd_eco    background_step $sfd_eco_run build/signoff/sfd_eco.step
 step cells-power        make tapeout-check-cells-power POWER_RUN=build/signoff/sfd POWER_TARGET=18.48
@@ -194,10 +226,20 @@ signoff_level signoff/sfd_fast_eco.toml build/signoff/sfd_fast_eco $fast_flags >
 fast_eco_run=$!
 step signoff-sfd_fast   background_step $fast_run build/signoff/sfd_fast.step
 step signoff-sfd_fast_eco background_step $fast_eco_run build/signoff/sfd_fast_eco.step
+signoff_level signoff/sfd_wide.toml build/signoff/sfd_wide $flags > build/signoff/sfd_wide.step 2>&1 &
+wide_run=$!
+signoff_level signoff/sfd_wide_eco.toml build/signoff/sfd_wide_eco $flags > build/signoff/sfd_wide_eco.step 2>&1 &
+wide_eco_run=$!
+step signoff-sfd_wide   background_step $wide_run build/signoff/sfd_wide.step
+step signoff-sfd_wide_eco background_step $wide_eco_run build/signoff/sfd_wide_eco.step
+step wide-cells-power   make wide-check-cells-power POWER_RUN=build/signoff/sfd_wide POWER_TARGET=18.48
+step wide-cells-power-bad make wide-check-cells-power-fails POWER_RUN=build/signoff/sfd_wide POWER_TARGET=18.48
+step wide-eco-cells-power make wide-check-cells-power POWER_RUN=build/signoff/sfd_wide_eco POWER_TARGET=18.84
+step wide-eco-cells-power-bad make wide-check-cells-power-fails POWER_RUN=build/signoff/sfd_wide_eco POWER_TARGET=18.84
 
 echo
 printf '%s\n' "${results[@]}" > build/signoff.summary
-levels="sfd, sfd_eco and sfd_sq with '${flags}', sfd_fast and sfd_fast_eco with '${fast_flags}'"
+levels="sfd, sfd_eco, sfd_sq, sfd_wide and sfd_wide_eco with '${flags}', sfd_fast and sfd_fast_eco with '${fast_flags}'"
 if [ $failed -eq 0 ]; then
   echo "make signoff: all ${#results[@]} steps pass, every level SIGNOFF PASS ($levels)"
 else

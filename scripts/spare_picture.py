@@ -47,6 +47,20 @@ def read_sizes(paths):
     return sizes
 
 
+def write_png(path, image):
+    """Write rows of RGB bytes, top row first, as a PNG file."""
+    raw = b"".join(b"\x00" + bytes(line) for line in image)
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+    with open(path, "wb") as out:
+        out.write(b"\x89PNG\r\n\x1a\n")
+        out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", len(image[0]) // 3, len(image), 8, 2, 0, 0, 0)))
+        out.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+        out.write(chunk(b"IEND", b""))
+
+
 def main(def_path, png_path, *lefs):
     # --used FILE marks the clusters of the cells that a change wired
     used = set()
@@ -96,16 +110,7 @@ def main(def_path, png_path, *lefs):
         fill(x0 - 0.5, y0 - 0.5, x1 + 0.5, y1 + 0.5, COLOURS["ring"])
         fill(x0, y0, x1, y1, colour)
 
-    raw = b"".join(b"\x00" + bytes(line) for line in image)
-
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-    with open(png_path, "wb") as out:
-        out.write(b"\x89PNG\r\n\x1a\n")
-        out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        out.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-        out.write(chunk(b"IEND", b""))
+    write_png(png_path, image)
     full = sum(1 for cluster in clusters if cluster.startswith("f"))
     print(f"spare picture: {full} full and {len(clusters) - full} partial clusters marked in {png_path}"
           + (f", {len(used)} used by the change" if used else ""))
