@@ -96,7 +96,7 @@ foreach inst [$block getInsts] {
   }
 }
 verdict [expr {$flop_sinks == $flops && $flops > 0}] "$flop_sinks flop clock pins timed, $flops flops in the layout"
-verdict [expr {$memory_cells == 20}] "$memory_cells memories, 20 planned, [expr {[dict size $sinks] - $flop_sinks}] memory clock pins"
+verdict [expr {$memory_cells == $memory_count}] "$memory_cells memories, $memory_count planned, [expr {[dict size $sinks] - $flop_sinks}] memory clock pins"
 
 # ------------------------------------------------------------------
 # Arrival at each sink, by domain

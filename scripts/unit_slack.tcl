@@ -59,4 +59,18 @@ foreach unit [lsort [dict keys $worst]] {
   lassign [dict get $worst $unit] slack name
   puts $out [format "%-22s %6d ends  %8.2f ps  %s" $unit [dict get $count $unit] $slack $name]
 }
+
+# Paths across the strip buffer and the pixel input
+puts $out "# worst setup slack at SS of the strip's read and the pixel input"
+foreach {label from to} [list \
+    "strip read data" [get_cells {u_strip.g_bank*.u_sram.rdata_q*}] [get_cells {u_strip.strip_rd_data*}] \
+    "strip to row engine" [get_cells {u_strip.strip_rd_data*}] [get_cells {u_row.*}] \
+    "pixel ports in" [get_ports {pixel_valid pixel_cfg pixel_last pixel_data*}] [all_registers] \
+    "pixel input to strip" [get_cells {u_pixel_in.*}] [get_cells {u_strip.*}]] {
+  set path [lindex [find_timing_paths -path_delay max -from $from -to $to] 0]
+  if {$path eq ""} {
+    error "no path for $label"
+  }
+  puts $out [format "%-22s %8.2f ps  %s" $label [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
 close $out
