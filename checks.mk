@@ -131,13 +131,15 @@ FROZEN_GRADE   := signoff/release-1.2.sha256
 FROZEN_TAPEOUT := signoff/release-1.4.sha256
 FROZEN_SQUARE  := signoff/release-1.5.sha256
 FROZEN_NETLIST := signoff/netlists-1.5.sha256
+FROZEN_WIDE    := signoff/release-1.6.sha256
 FROZEN_BAD     := $(CHECKS)/frozen_bad
 
 # The base and its ECO as released in 1.0, whose base gives the outline,
 # the grade as released in 1.2, from which the grade's metal-only change
 # starts, the 1.06 GHz tapeout revisions as released in 1.4 and the
 # square derivative as released in 1.5, with the netlists of the tapeout
-# base and the grade, which the wide derivative's define must not reach
+# base and the grade, which the wide derivative's define must not reach,
+# and the wide derivative's layouts as released in 1.6
 check-frozen:
 	@status=0; \
 	scripts/check_frozen.sh $(FROZEN_LIST) || status=1; \
@@ -145,6 +147,7 @@ check-frozen:
 	scripts/check_frozen.sh $(FROZEN_TAPEOUT) || status=1; \
 	scripts/check_frozen.sh $(FROZEN_SQUARE) || status=1; \
 	scripts/check_frozen.sh $(FROZEN_NETLIST) || status=1; \
+	scripts/check_frozen.sh $(FROZEN_WIDE) || status=1; \
 	exit $$status
 
 # A copy of the files in which the base's DEF has one line more

@@ -106,8 +106,6 @@ step spares-bad         make tapeout-check-spares-fails
 square=build/sfd_sq/final.odb
 step square-layout      make square-finish THREADS="$threads"
 step square-netlist     make square-check-square-netlist THREADS="$threads"
-step frozen             make check-frozen
-step frozen-bad         make check-frozen-fails
 step square-timing      make -j 4 square-timing THREADS=2
 step square-views       make square-views
 
@@ -137,6 +135,8 @@ step square-spares-bad  make square-check-spares-fails
 wide=build/sfd_wide/final.odb
 step wide-layout        make wide-finish THREADS="$threads"
 step wide-eco-layout    make wide-eco THREADS="$threads"
+step frozen             make check-frozen
+step frozen-bad         make check-frozen-fails
 step wide-timing        make -j 4 wide-timing wide-eco-timing THREADS=2
 step wide-views         make wide-views
 
