@@ -528,3 +528,110 @@ In shift the derivative expects one tester clock on both clock ports,
 as the tapeout base does. ``scan_en`` has the 3.0 ns shift budget, and
 its worst setup slack is +6319.8 ps at SS (into a clock gate's test
 enable) and its worst hold slack +52.8 ps at FF (``make square-timing``).
+
+11. The wide strip derivative (release 1.6)
+===========================================
+
+The derivative ``sfd_wide`` and its ECO revision ``sfd_wide_eco`` are the
+tapeout revisions with the strip buffer in four 256x128 memories
+(specification, section 19). They take release 1.0's die, every signal
+pin, the pin order and the M7 supply straps, the port budgets, protocols
+and function of the tapeout revisions, so their views drop into the same
+slot. ``make wide-views`` writes them into ``build/views/wide/`` and
+``build/views/wide_eco/``, and ``make wide-check-views`` checks them as
+section 7 describes. The base's LEF pins equal release 1.0's, and the ECO
+revision's lie where release 1.0's are with the north capture span 60 um
+east, as the tapeout ECO's do, so the two ECO abstracts have the same
+pins. The figures of this section come from run 024.
+
+11.1 Memories for test and repair
+---------------------------------
+
+The channel holds 16 memories instead of 20. The memory test of the top
+must list the derivative's own set, given below with the instance names
+that the netlist and the views carry.
+
+==================  =====  ==============================================  =============
+Macro               Count  Instances                                       Words x bits
+==================  =====  ==============================================  =============
+fakeram_256x128     4      ``u_strip.g_bank[0..3].u_sram.u_macro``         256 x 128
+fakeregfile_128x64  8      ``u_transpose_a.g_bank[0..3].u_rf.u_macro``,    128 x 64
+                           ``u_transpose_b.g_bank[0..3].u_rf.u_macro``
+fakeregfile_128x64  2      ``u_tracker.g_average[0..1].u_memory.u_macro``  128 x 64
+fakeram7_256x32     1      ``u_tracker.u_mask.u_macro``                    256 x 32
+fakeregfile_32x46   1      ``u_queue.u_records.u_macro``                   32 x 46
+==================  =====  ==============================================  =============
+
+Strip line ``L`` lies in bank ``L mod 4`` at word ``16 ((L / 4) mod 16) + b / 2``
+for beat ``b``, with the even beat in bits 63:0. The strip memories stand
+in one row along the south edge, 2.754 um in from the core's west edge,
+and the mask and queue memories 0.432 um further west than in the
+tapeout base, under a whole M7 VDD and VSS pair.
+
+11.2 Power and drop
+-------------------
+
+The figures below are those of the sign-off runs ``wide3r`` and
+``weco3r`` at SS with the workload's activity, against the tapeout
+revision's runs ``tape2r`` and ``teco2r``. Each 256x128 is taken at
+6 mW for the drop, the 3 mW of each 256x64 that it replaces.
+
+=========================  ==================  ==================
+Figure                     Tapeout base / ECO  Wide base / ECO
+=========================  ==================  ==================
+Power, whole block         156.3 / 156.7 mW    144.2 / 144.7 mW
+Power of the cells         17.23 / 17.67 mW    17.11 / 17.55 mW
+Power of the memories      139.0 mW            127.1 mW
+Static IR drop, VDD        1.14%               1.17%
+Static IR drop, VSS        1.59%               1.40%
+=========================  ==================  ==================
+
+The memories' figure falls by 11.9 mW because their views charge each
+clock edge whatever the width, so four memories charge half as often as
+eight. That saving is a figure of the views, not of a compiled macro.
+Where the top holds the derivative, its share of the 3% per rail is
+1.83% on VDD and 1.60% on VSS.
+
+11.3 Clock insertion
+--------------------
+
+The top must balance its tree to the mean arrival at the derivative's
+port registers. Sign-off run ``wide3r`` reads the means and the spread of
+the port registers below. The ECO revision keeps the base's clock cells,
+so its arrivals are the base's within 0.2 ps.
+
+======================  ============  ============  =========================
+Clock, corner           Mean arrival  Tapeout base  Port registers' spread
+======================  ============  ============  =========================
+clk_core, SS            232.2 ps      244.0 ps      11.6 ps
+clk_core, FF            138.3 ps      145.2 ps      8.2 ps
+clk_pix, SS             154.0 ps      162.9 ps      3.6 ps
+clk_pix, FF             91.6 ps       \-            1.7 ps
+======================  ============  ============  =========================
+
+Sign-off reads a skew of 41.5 ps at the registers and 21.3 ps at the
+port registers, against 56.1 and 44.8 ps in the tapeout base.
+
+11.4 Port timing
+----------------
+
+The budgets are the tapeout revisions': 560 ps on the pixel stream, 380 ps
+on the defect stream and the capture bus in the base and 470 ps in the
+ECO revision, and 3 ns on every port in shift. The worst slack of each
+port group in the flat timing of ``make wide-check-views`` is listed
+below in ps. The Liberty views agree with it within 0.4 ps.
+
+=============  ==========  ===========  ==========  =========  ===========
+Port group     Base, SS    ECO, SS      Tapeout     Base, FF   ECO, FF
+               setup       setup        base, SS    hold       hold
+=============  ==========  ===========  ==========  =========  ===========
+Pixel stream   +304.9      +304.9       +334.5      +9.6       +9.6
+Defect stream  +125.5      +37.3        +98.6       +20.1      +20.0
+Capture in     +330.1      +242.0       +335.7      +8.6       +8.5
+Capture out    +316.7      +118.1       +283.1      +27.1      +55.3
+=============  ==========  ===========  ==========  =========  ===========
+
+The derivative is repaired to the ECO revision's 470 ps budgets, so the
+defect stream keeps +37.3 ps under them. In shift ``scan_en`` has a worst
+setup slack of +6245.8 ps at SS, into the pixel input's staging gate, and
+a worst hold slack of +19.8 ps at FF (``make wide-timing``).

@@ -171,26 +171,45 @@ byte. ``signoff/pending`` was empty. The record is
 ``runs/023-release-1.5.rst``, with the excerpts
 ``runs/excerpts/rel15-*.txt``.
 
-8. Limiting paths
+8. Release 1.6
+==============
+
+Release 1.6 adds the wide strip derivative ``sfd_wide`` and its ECO
+revision ``sfd_wide_eco`` (specification, section 19): the tapeout base
+with its strip buffer in four 256x128 memories, 16 memories in all, in
+release 1.0's die and on its pins. The four memories stand in one row
+along the south edge, 51 sites in from the west edge, the strip's read
+register stands in the rows above them, and the layout repairs to the
+ECO revision's 470 ps budgets, whose tree it freezes. Both revisions were
+signed off by runs ``wide3r`` and ``weco3r`` at 144.23 and 144.67 mW
+against the goal of 150.0 mW (run 024). The released layouts of 1.0,
+1.2, 1.4 and 1.5 and the netlists of the tapeout base and the grade
+rebuilt byte for byte after the shared scripts changed.
+
+9. Limiting paths
 =================
 
 The worst setup path of each layout that release 1.3 holds from the
-earlier releases, and the square derivative's of release 1.5, is given
+earlier releases, and those of the derivatives of releases 1.5 and 1.6, is given
 below with its depth in cells, from the sign-off excerpt of the named
 run.
 
-=========  ===============================================================  ========  =========  ========
-Level      Path                                                             Depth     Slack      Run
-=========  ===============================================================  ========  =========  ========
-sfd        column engine's twiddle products                                 about 20  +35.0 ps   rel1
-           (``u_column.u_fft.u_twiddle.re_product_2``)
-sfd_eco    ``defect_ready`` into the record queue's clock gates and         9 and 10  +14.9 ps   rel1 eco
-           occupancy count, under the 470 ps budget
-sfd_fast   row core's twiddle factor read                                   19        +50.39 ps  fast4r
-           (``u_row.u_fft.u_twiddle.sine_0`` to ``factor_re_1``)
-sfd_sq     row engine's second butterfly stage                              19        +16.18 ps  sq2r
-           (``u_row.u_fft.u_stage2.g_line`` to ``feedback``)
-=========  ===============================================================  ========  =========  ========
+============  ===============================================================  ========  =========  ========
+Level         Path                                                             Depth     Slack      Run
+============  ===============================================================  ========  =========  ========
+sfd           column engine's twiddle products                                 about 20  +35.0 ps   rel1
+              (``u_column.u_fft.u_twiddle.re_product_2``)
+sfd_eco       ``defect_ready`` into the record queue's clock gates and         9 and 10  +14.9 ps   rel1 eco
+              occupancy count, under the 470 ps budget
+sfd_fast      row core's twiddle factor read                                   19        +50.39 ps  fast4r
+              (``u_row.u_fft.u_twiddle.sine_0`` to ``factor_re_1``)
+sfd_sq        row engine's second butterfly stage                              19        +16.18 ps  sq2r
+              (``u_row.u_fft.u_stage2.g_line`` to ``feedback``)
+sfd_wide      column engine's first butterfly stage                            20        +15.24 ps  wide3r
+              (``u_column.u_fft.u_stage1.g_line`` to ``out_re``)
+sfd_wide_eco  detector's record assembly                                       14        +11.58 ps  weco3r
+              (``u_detector.u_cluster.line`` to ``push_data``)
+============  ===============================================================  ========  =========  ========
 
 In the grade the column core's first butterfly stages follow at +59.8 ps.
 The grade's hold is limited by the capture inputs into

@@ -1968,16 +1968,22 @@ full and no swath reset is asserted. An even beat is then staged in a
 64-bit register and takes no macro cycle. An odd beat is written with the
 staged beat as one word. The derivative therefore accepts beats in the
 same cycles as the base, and ``lines_ahead`` counts a line when its last
-word is written, as before. The cases at the edges are listed below.
+word is written, as before. That count holds the complete lines beyond
+the first line of the oldest tile row still to be read. It falls by 24
+when the row engine releases a tile row, returns to 0 on either reset,
+and holds the writes while it is 64. The cases at the edges are listed
+below.
 
 ========================================  ==================================================
 Case                                      Outcome
 ========================================  ==================================================
-Swath reset with an even beat staged      the staged beat is discarded. The write position
-                                          returns to beat 0 of line 0, so the next beat
-                                          taken is staged over it. The part line was never
-                                          counted, so no read reaches it.
-Core reset with an even beat staged       the same, and the beat buffer is emptied
+Swath reset with an even beat staged      the staged beat is discarded and the beat buffer
+                                          is emptied. The write position returns to beat 0
+                                          of line 0, so the next beat taken is staged over
+                                          it. The part line was never counted, so no read
+                                          reaches it. Reads of the tile row in progress go
+                                          on.
+Core reset with an even beat staged       the same, and the read pipeline is cleared
 Back-pressure with the beat buffer full   the staged beat waits, for as many cycles as
                                           reads or a full ring hold the writes. The odd beat
                                           at the buffer's head is written with it at the
@@ -2102,3 +2108,40 @@ ECO provision: the north keep-out over the base and moved capture spans,
 the second stage by the north pins and the spare rule's north-band
 exclusion are the tapeout base's, so the released ECO script applies
 unchanged.
+
+19.6 Results
+------------
+
+Both revisions meet every target of section 19.1. The figures below come
+from the sign-off runs ``wide3r`` and ``weco3r`` and the project's own
+checks on the layouts ``wide3`` and ``wide3-eco`` (run 024), set against
+the tapeout revision's runs ``tape2r`` and ``teco2r``.
+
+==================================  =======================  =======================
+Figure                              Tapeout base / ECO       Wide base / ECO
+==================================  =======================  =======================
+Memories                            20                       16
+Starting utilization of the core    51.67%                   51.59%
+Setup at SS, func                   +15.30 / +8.70 ps        +15.24 / +11.58 ps
+Hold at FF, func                    +6.46 / +6.30 ps         +8.67 / +8.40 ps
+``scan_en`` in shift, setup / hold  +6323.2 / +39.9 ps       +6245.8 / +19.8 ps
+Skew at sign-off, registers         56.1 ps                  41.5 ps
+Skew clk_core / clk_pix, own check  66.2 / 17.7 ps           50.3 / 12.7 ps
+Hold buffers                        5,391                    4,293
+Spare clusters and cells            57 + 18, 1,476           60 + 15, 1,530
+SLVT share                          1.55%                    4.52%
+Static drop VDD / VSS               1.14 / 1.59%             1.17 / 1.40%
+Memories' views (estimate)          91.04 mW                 79.12 mW
+Block power at SS, workload         156.27 / 156.71 mW       144.23 / 144.67 mW
+Cells' power                        17.23 / 17.67 mW         17.11 / 17.55 mW
+ECO cells added and moved           257 and 0                259 and 0
+==================================  =======================  =======================
+
+The memories' views came out 11.92 mW below the tapeout base's, as
+section 19.4 predicted, and the block draws 144.23 mW against the
+predicted 144.4 mW. The layout repairs to the ECO revision's budgets,
+which leaves ``defect_ready`` into the record queue at +33.1 ps under
+470 ps in the ECO revision, against +8.70 ps in the tapeout ECO. The read
+register of the strip stands in the rows above the memory row, since
+with it in a pin channel the read data of the far banks crossed the near
+ones and the global route overflowed.

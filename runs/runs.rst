@@ -94,6 +94,15 @@ sqearly   022   early sign-off      \-       \-       \-      \-        \-   \- 
 ci15      022   ``.ci/run``         \-       \-       \-      \-        \-   \-        17 passed, 4 failed: M7 pair verdict on the 2:1 mask memory
 rel15     023   ``make signoff``    +16.18   0        +7.65   0         0    9,639     release 1.5: 82 steps pass, five levels SIGNOFF PASS
 ci15b     023   ``.ci/run``         \-       \-       \-      \-        \-   \-        21 passed, 0 failed on commit b85a1d9, 15 min 41 s
+wfn       024   function only       \-       \-       \-      \-        \-   \-        wide RTL: bench 16/16, 2,048 cycles, coverage, 4 base survivors
+wide1     024   wide layout         -20.4    -33.0    +9.1    0         \-   \-        stopped in the threshold stage: defect_ready at 470 ps
+wcts      024   clock tree          +30.5    0        +7.8    \-        \-   9,613     7 settings; repairs to the ECO budgets: defect_ready +59.1 ps
+wide2     024   global route        \-       \-       \-      3         \-   \-        read data crossed to the channel of banks 0 and 1
+walt      024   placement           -73.6    -911.0   \-      \-        \-   \-        alternative floorplan: strip wire 53,370 against 48,391 um
+wide3     024   wide layout         +15.24   0        +8.67   0         0    9,532     own checks and bad cases pass; skew 50.3 ps, 4,293 hold bufs
+wide3r    024   complete sign-off   +15.24   0        +8.67   0         0    9,532     SIGNOFF PASS sfd_wide, 28 passed, record written; 17.11 mW
+weco3r    024   complete sign-off   +11.58   0        +8.40   0         0    9,551     SIGNOFF PASS sfd_wide_eco, 29 passed, record written; 17.55 mW
+ci16a     024   ``.ci/run``         \-       \-       \-      \-        \-   \-        28 passed, 0 failed on commit d307363, 19 min 17 s
 ========  ====  ==================  =======  =======  ======  ========  ===  ========  ======================================================
 
 Each run's record is ``runs/NNN-*.rst`` with the number in the second

@@ -69,3 +69,31 @@ sfd_sq,setup_slack_ns,0.016177
 sfd_sq,synth_cells,42544
 sfd_sq,timed_endpoints,86897
 sfd_sq,wire_length_um,358027
+sfd_wide,bench_cycles_per_tile,2048
+sfd_wide,cell_area_um2,9531.62
+sfd_wide,core_area_um2,33872.3
+sfd_wide,die_area_um2,34721.4
+sfd_wide,excepted_endpoints,166
+sfd_wide,exceptions,8
+sfd_wide,hold_slack_ns,0.008673
+sfd_wide,max_delays_ns,0.943
+sfd_wide,period_ns,0.943
+sfd_wide,power_mw,144.226
+sfd_wide,setup_slack_ns,0.015244
+sfd_wide,synth_cells,42144
+sfd_wide,timed_endpoints,86890
+sfd_wide,wire_length_um,354391
+sfd_wide_eco,bench_cycles_per_tile,2048
+sfd_wide_eco,cell_area_um2,9550.5
+sfd_wide_eco,core_area_um2,33872.3
+sfd_wide_eco,die_area_um2,34721.4
+sfd_wide_eco,excepted_endpoints,166
+sfd_wide_eco,exceptions,8
+sfd_wide_eco,hold_slack_ns,0.008396
+sfd_wide_eco,max_delays_ns,0.943
+sfd_wide_eco,period_ns,0.943
+sfd_wide_eco,power_mw,144.667
+sfd_wide_eco,setup_slack_ns,0.011582
+sfd_wide_eco,synth_cells,42144
+sfd_wide_eco,timed_endpoints,86890
+sfd_wide_eco,wire_length_um,371054

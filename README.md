@@ -20,11 +20,16 @@ the tapeout revision, with gated memory wrappers, spare cells, a timed scan
 enable and recovered power. The square derivative `sfd_sq` lays out the
 tapeout base's netlist in a 1:1 outline for a second chip's square slot,
 with its own floorplan, pins, grid, clock tree, chains and spares, and is
-released as 1.5.
+released as 1.5. The wide strip derivative `sfd_wide` and its ECO
+revision `sfd_wide_eco` (release 1.6) hold the tapeout base's strip buffer
+in four 256x128 memories instead of eight 256x64, so the channel holds 16
+memories, in release 1.0's die and on its pins.
 
 ![Layout of the routed base revision](doc/layout.png)
 
 ![Layout of the square derivative](doc/layout_sq.png)
+
+![Layout of the wide strip derivative](doc/layout_wide.png)
 
 The documents in `doc/` are the specification (the 1.20 GHz grade in section
 16), the interface and register map, the integration notes, the review cases
@@ -36,7 +41,21 @@ version and the step it runs, in [tools/README.rst](tools/README.rst).
 
 ## 1. Status
 
-**Release 1.5 is signed off at commit b85a1d9.** It adds the square
+**Release 1.6 adds the wide strip derivative.** Its RTL changes only the
+strip buffer, behind the define `SFD_WIDE_STRIP` of `design_wide.json`:
+the even beat of a pair is staged and written with the odd one, and an
+odd read returns the upper half of the word that the even read fetched
+(specification section 19). The four memories stand in one row along
+the south edge, 51 sites in from the west edge so that the west pins
+keep room to leave M4. The layout repairs to the ECO revision's 470 ps
+budgets, which leaves `defect_ready` at +33.1 ps in the ECO against
++8.70 ps in the tapeout ECO. `signoff run --record` ended `SIGNOFF PASS
+sfd_wide: 28 passed` (run `wide3r`) and `SIGNOFF PASS sfd_wide_eco: 29
+passed` (run `weco3r`), with the block at 144.23 and 144.67 mW against
+150.0 mW and the cells at 17.11 and 17.55 mW (run 024). `.ci/run` in a
+fresh clone (run `ci16a`) ended `28 passed, 0 failed` in 19 min 17 s.
+
+Release 1.5, at commit b85a1d9, added the square
 derivative `sfd_sq`, the tapeout base's netlist, byte for byte, in a square die of 185.49 um
 a side at 52.07% of the core (specification section 18). Its strip
 memories stand in two stacked columns by the west corners, the capture
@@ -125,10 +144,50 @@ coverage and mutants are sign-off's runs on the tapeout base's RTL.
 | Netlist against the tapeout base's | byte for byte | equal (`5c793dd42048`) | sq2, make square-check-square-netlist |
 | Views against the layout | 5 ps | within 0.5 ps, pins equal to the DEF | sq2, own check-views |
 
-Releases 1.0 to 1.5, with their commits, runs and records, are listed in
+The wide strip derivative and its ECO revision are measured by the
+sign-off runs `wide3r` and `weco3r` and the project's own checks on the
+same layouts (runs `wide3` and `wide3-eco`). Their function, coverage and
+mutants are sign-off's runs on the derivative's own RTL.
+
+| Item | Target | `sfd_wide` | `sfd_wide_eco` | Run |
+|---|---|---|---|---|
+| Setup slack at SS, func / shift | >= 0 | +15.24 / +6245.8 ps | +11.58 / +6245.0 ps | wide3r, weco3r; make wide-timing |
+| Hold slack at FF, func / shift | >= 0 | +8.67 / +8.67 ps | +8.40 / +8.40 ps | wide3r, weco3r |
+| `scan_en` in shift, setup / hold | >= 0 | +6245.8 / +19.8 ps | +6245.0 / +19.6 ps | wide3, make wide-timing |
+| Port budgets, defect and capture | 380 / 470 ps | met, defect stream +125.5 ps | met at 470 ps, defect stream +37.3 ps | wide3, own check-views |
+| Clock skew, clk_core / clk_pix | <= 80 ps | 50.3 / 12.7 ps (sign-off 41.5 ps) | the base's clock cells, 50.3 / 12.7 ps | wide3, own check-skew; wide3r |
+| Memories | 16 (specification 19.2) | 16, four 256x128 | 16 | wide3, own check-floorplan |
+| Outline | release 1.0's die, 52% +/- 0.5% | 263.52 x 131.76 um, 51.59%, pins equal to release 1.0's | the same, north capture span 60 um east | wide3r (goals), own check-floorplan, check-views |
+| Hold buffers | | 4,293 (tapeout base 5,391) | 4,295 | wide3 |
+| Spare cells with their ties | | 1,530 in 60 full and 15 partial clusters | the base's | wide3, own check-spares |
+| Static IR drop, VDD / VSS | <= 3%, 6 mW per 256x128 | 1.17% / 1.40% | 1.17% / 1.40% | wide3r, weco3r |
+| Power at SS, workload | <= 150.0 mW; cells <= 18.48 / 18.84 mW | 144.23 mW; cells 17.11 mW | 144.67 mW; cells 17.55 mW | wide3r, weco3r, own check-cells-power |
+| Router and DRC violations, LVS | 0, pass | 0 / 0, pass | 0 / 0, pass | wide3r, weco3r |
+| Cycles per tile, bench runs | <= 2048, all pass | 2048, 12 of 12 | 2048, 12 of 12 | wide3r, weco3r |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 85%, no survivor in the new logic | | wfn |
+| SLVT share of logic cells | <= 25% | 4.52% | 4.5% | wide3, own check-vt |
+| ECO cells added or moved | <= 2% | | 0.49% (259 added, 0 moved) | wide3-eco, own check-eco |
+
+Releases 1.0 to 1.6, with their commits, runs and records, are listed in
 [doc/releases.rst](doc/releases.rst).
 
 ## 2. Open items and known weaknesses
+
+- **Wide derivative.** The congestion map (`doc/congestion_wide.png`)
+  counts the global route's guides, not the router's own edge usage, which
+  the router does not report, so 79 gcells read above 100% where the global
+  route found no overflow. The alternative floorplan was judged at
+  placement without spares, since its spare stage stopped on a row point
+  that no cluster could reach. The order assertion of the strip's reads is
+  stricter than the data path needs, and its three registers stay out of
+  the netlist only because synthesis removes unloaded registers. The
+  floorplan check holds pins clear of the memories on the west edge alone:
+  `rst_core_n`, at release 1.0's place, stands 0.024 um in front of
+  transpose A on the south edge, as in every release. The hold buffers
+  fell to 4,293, not to the grade's 3,924. The integration notes' tables
+  of the derivative are typed from its runs, not written by
+  `make integration-tables`. The view power saved by the wider memories
+  (11.92 mW) rests on the views and is an estimate.
 
 - **Surviving mutants.** Two control mutants survive. Both change only state
   inside the design, which the bench may not look at (the design check fails
@@ -258,7 +317,7 @@ commands are listed below.
 
 | Command | Result |
 |---|---|
-| `make signoff` | every level from a clean build (release 1.0's base and ECO, checked byte for byte, whose base abstract gives the outline; the 1.06 GHz tapeout revision and its ECO; the square derivative; the 1.20 GHz grade, checked against release 1.2, and its metal-only change), their own checks, and the five sign-off runs |
+| `make signoff` | every level from a clean build (release 1.0's base and ECO, checked byte for byte, whose base abstract gives the outline; the 1.06 GHz tapeout revision and its ECO; the square derivative; the wide derivative and its ECO; the 1.20 GHz grade, checked against release 1.2, and its metal-only change), their own checks, and the seven sign-off runs |
 | `make tapeout-finish` | synthesis to GDS of the 1.06 GHz tapeout revision, with `doc/layout.png` and `doc/spares.png`, in `build/sfd_tapeout/` |
 | `make tapeout-timing` | its final timing of each mode and corner, as sign-off times it |
 | `make tapeout-eco tapeout-check-eco` | its ECO revision in `build/eco_tapeout/` and the ECO's own limits |
@@ -272,13 +331,17 @@ commands are listed below.
 | `signoff run signoff/sfd_eco.toml` | the whole sign-off of the ECO revision |
 | `make square-finish`, `square-timing` | the square derivative in `build/sfd_sq/` from the tapeout base's netlist, with `doc/layout_sq.png` and `doc/spares_sq.png`, and its final timing |
 | `make square-check-square-netlist` | the derivative's description synthesized again and compared with the tapeout base's netlist |
+| `make wide-finish`, `wide-eco`, `wide-timing` | the wide strip derivative in `build/sfd_wide/` from `design_wide.json`, with `doc/layout_wide.png`, `doc/spares_wide.png` and `doc/congestion_wide.png`, its ECO revision in `build/eco_wide/`, and their final timing |
+| `make wide-check-strip`, `wide-check-strip-fails` | the strip buffer's unit bench against its ring model, and its bad cases |
+| `make wide-TARGET` | `TARGET` for the wide derivative (`wide-views`, `wide-check-views`, `wide-check-floorplan`, `wide-checks`, `wide-check-eco`, `wide-check-spares`, `wide-equiv`, `wide-unit-slack`...) |
+| `signoff run signoff/sfd_wide.toml`, `signoff/sfd_wide_eco.toml` | the whole sign-off of the wide derivative and its ECO revision |
 | `make square-TARGET` | `TARGET` for the derivative (`square-views`, `square-check-views`, `square-check-floorplan`, `square-checks`, `square-check-spares`, `square-unit-slack`...) |
 | `signoff run signoff/sfd_sq.toml` | the whole sign-off of the square derivative |
 | `make finish`, `make eco` | release 1.0's base and ECO in `build/sfd/` and `build/eco/` |
 | `make fast-TARGET` | `TARGET` for the 1.20 GHz grade, in `build/sfd_fast/` (`fast-finish`, `fast-timing`, `fast-views`, `fast-check-views`, `fast-check-floorplan`, `fast-checks`...) |
 | `signoff run signoff/sfd_fast.toml` | the whole sign-off of the 1.20 GHz grade |
 | `make fast-check-spares-placed`, `fast-check-spares`, `fast-check-spares-fails` | the grade's spare clusters on the placed DEF, on the final DEF against the placed one, and on a bad case |
-| `make check-frozen` | release 1.0's rebuilt layouts against its hashes, the grade's against release 1.2's, the tapeout revisions' against release 1.4's and the square derivative's against release 1.5's |
+| `make check-frozen` | release 1.0's rebuilt layouts against its hashes, the grade's against release 1.2's, the tapeout revisions' against release 1.4's, the square derivative's against release 1.5's, the wide derivative's against release 1.6's, and the tapeout base's and grade's netlists against release 1.5's |
 | `make fast-eco` | the grade's metal-only change in `build/sfd_fast_eco/`: patched sources, spares wired, changed nets routed, GDS and `doc/spares_fast_eco.png` |
 | `make fast-eco-synth`, `fast-eco-timing`, `fast-eco-equiv` | the patched RTL synthesized for equivalence and gate simulation, the change's final timing with the worst path through each changed net, and the own equivalence run |
 | `make fast-eco-check-masks`, `fast-eco-check-masks-fails` | the changed GDS against release 1.2's, layer by layer, and the bad case |
@@ -311,5 +374,9 @@ checks on the patched sources and the early sign-off of the synthesized
 patch, since CI lays out no change. The square derivative's placement,
 floorplan and spare checks with their bad cases and early sign-off run in
 the background beside these steps, and its function is not checked again,
-since its RTL and netlist are the tapeout base's. It ends with a line `N
-passed, M failed`.
+since its RTL and netlist are the tapeout base's. The wide derivative's
+RTL is its own, so its function checks and the strip buffer's unit bench
+run in the background from the start, and its synthesis, placement with
+the floorplan check and its bad case, equivalence and early sign-off run
+in the background once release 1.0's abstract is built. It ends with a
+line `N passed, M failed`.
