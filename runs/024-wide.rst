@@ -263,4 +263,4 @@ What was not checked
 The alternative floorplan was judged at placement without spares, since
 its spare stage stopped. Its tree, routes and timing after placement
 were not run. The congestion map rests on the guides, not on the
-router's edge usage, which laypnr does not report.
+router's edge usage, which the router does not report.
