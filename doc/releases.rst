@@ -11,7 +11,7 @@ JIRD-SFD releases
 
 This document lists the releases of the JIRD-SFD channel. A release is one
 commit, named by its tag, on which ``make signoff SIGNOFF_FLAGS=--release``
-and ``.ci/run`` both passed in a fresh clone. Tags ``v1.0`` to ``v1.5``
+and ``.ci/run`` both passed in a fresh clone. Tags ``v1.0`` to ``v1.6``
 name the release commits, and each release stays buildable from its tag.
 Every later release rebuilds the 1.06 GHz base and ECO layouts of release
 1.0 byte for byte. From release 1.4 they are no longer the signed-off
@@ -29,6 +29,8 @@ Release  Tag   Commit   Levels                                        Sign-off  
 1.3      v1.3  0285143  sfd, sfd_eco, sfd_fast, sfd_fast_eco          rel13     ci13b  ``runs/019-release-1.3.rst``
 1.4      v1.4  911b935  sfd, sfd_eco, sfd_fast, sfd_fast_eco          rel14b    ci14b  ``runs/021-release-1.4.rst``
 1.5      v1.5  b85a1d9  sfd, sfd_eco, sfd_fast, sfd_fast_eco, sfd_sq  rel15     ci15b  ``runs/023-release-1.5.rst``
+1.6      v1.6  7508b0f  sfd, sfd_eco, sfd_fast, sfd_fast_eco,         rel16     ci16b  ``runs/025-release-1.6.rst``
+                        sfd_sq, sfd_wide, sfd_wide_eco
 =======  ====  =======  ============================================  ========  =====  ==============================
 
 2. Release 1.0
@@ -184,7 +186,14 @@ ECO revision's 470 ps budgets, whose tree it freezes. Both revisions were
 signed off by runs ``wide3r`` and ``weco3r`` at 144.23 and 144.67 mW
 against the goal of 150.0 mW (run 024). The released layouts of 1.0,
 1.2, 1.4 and 1.5 and the netlists of the tapeout base and the grade
-rebuilt byte for byte after the shared scripts changed.
+rebuilt byte for byte after the shared scripts changed. In a fresh clone
+of commit 7508b0f, ``make signoff SIGNOFF_FLAGS=--release`` (run
+``rel16``) passed all 112 steps in 3 h 35 min with every level SIGNOFF
+PASS and ``--release``, and ``.ci/run`` ended ``28 passed, 0 failed``
+(run ``ci16b``, beside the release run; alone, on the same code, run
+``ci16a`` took 19 min 17 s). ``signoff/pending`` was empty. The record is
+``runs/025-release-1.6.rst``, with the excerpts
+``runs/excerpts/rel16-*.txt``.
 
 9. Limiting paths
 =================

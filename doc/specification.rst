@@ -2073,10 +2073,10 @@ West strip beside the row                   1.08 to 3.83,            blocked, no
 ==========================================  =======================  ============================================
 
 The west pins leave on M4 with 3.83 um before the westmost memory's
-obstruction, 79 tracks of M5, and reach the rows above the row on M5
-and M6 across that memory, which obstructs M1 to M4 only. The floorplan
-check holds every pin clear of memory obstructions by 2.0 um in front of
-it, before placement. At placement the free M5 and M6 tracks over the
+obstruction, 79 tracks of M5 (72 free of the grid's straps, run 024),
+and reach the rows above the row on M5 and M6 across that memory, which
+obstructs M1 to M4 only. The floorplan check holds every west pin clear
+of memory obstructions by 2.0 um in front of it, before placement. At placement the free M5 and M6 tracks over the
 westmost memory are counted, and global route's congestion map and the
 layout picture are read before detailed routing. The alternative, one
 pair flush with the south edge and the other flush with the north edge
@@ -2093,7 +2093,7 @@ wider than the 10.8 um M7 pitch, so a VDD and a VSS strap stand wholly
 over it wherever it lies. The mask memory, which stands under a VDD strap
 alone in the tapeout base, moves west with the queue memory until a pair
 stands over it. The floorplan check holds the derivative to 16 memories,
-52 +/- 0.5% of the core, the pins clear of memories and an M7 pair over
+52 +/- 0.5% of the core, the west pins clear of memories and an M7 pair over
 every memory, and the released levels' checks keep their verdicts.
 
 Clock tree: one tree per domain. The settings start from the square

@@ -103,6 +103,8 @@ wide3     024   wide layout         +15.24   0        +8.67   0         0    9,5
 wide3r    024   complete sign-off   +15.24   0        +8.67   0         0    9,532     SIGNOFF PASS sfd_wide, 28 passed, record written; 17.11 mW
 weco3r    024   complete sign-off   +11.58   0        +8.40   0         0    9,551     SIGNOFF PASS sfd_wide_eco, 29 passed, record written; 17.55 mW
 ci16a     024   ``.ci/run``         \-       \-       \-      \-        \-   \-        28 passed, 0 failed on commit d307363, 19 min 17 s
+rel16     025   ``make signoff``    +15.24   0        +8.67   0         0    9,532     release 1.6: 112 steps pass, seven levels SIGNOFF PASS
+ci16b     025   ``.ci/run``         \-       \-       \-      \-        \-   \-        28 passed, 0 failed on commit 7508b0f, beside rel16
 ========  ====  ==================  =======  =======  ======  ========  ===  ========  ======================================================
 
 Each run's record is ``runs/NNN-*.rst`` with the number in the second

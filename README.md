@@ -41,8 +41,9 @@ version and the step it runs, in [tools/README.rst](tools/README.rst).
 
 ## 1. Status
 
-**Release 1.6 adds the wide strip derivative.** Its RTL changes only the
-strip buffer, behind the define `SFD_WIDE_STRIP` of `design_wide.json`:
+**Release 1.6 is signed off at commit 7508b0f.** It adds the wide strip
+derivative and its ECO revision. Their RTL changes only the strip
+buffer, behind the define `SFD_WIDE_STRIP` of `design_wide.json`:
 the even beat of a pair is staged and written with the odd one, and an
 odd read returns the upper half of the word that the even read fetched
 (specification section 19). The four memories stand in one row along
@@ -52,8 +53,14 @@ budgets, which leaves `defect_ready` at +33.1 ps in the ECO against
 +8.70 ps in the tapeout ECO. `signoff run --record` ended `SIGNOFF PASS
 sfd_wide: 28 passed` (run `wide3r`) and `SIGNOFF PASS sfd_wide_eco: 29
 passed` (run `weco3r`), with the block at 144.23 and 144.67 mW against
-150.0 mW and the cells at 17.11 and 17.55 mW (run 024). `.ci/run` in a
-fresh clone (run `ci16a`) ended `28 passed, 0 failed` in 19 min 17 s.
+150.0 mW and the cells at 17.11 and 17.55 mW (run 024). In a fresh clone
+of the release commit, `make signoff SIGNOFF_FLAGS=--release` (run
+`rel16`) passed all 112 steps in 3 h 35 min with every level SIGNOFF
+PASS, releases 1.0, 1.2, 1.4 and 1.5 and the derivative's own layouts
+rebuilt byte for byte, and `.ci/run` ended `28 passed, 0 failed` (run
+`ci16b`; alone, on the same code, run `ci16a` took 19 min 17 s). The record is
+[runs/025-release-1.6.rst](runs/025-release-1.6.rst). `signoff/pending`
+is empty.
 
 Release 1.5, at commit b85a1d9, added the square
 derivative `sfd_sq`, the tapeout base's netlist, byte for byte, in a square die of 185.49 um
