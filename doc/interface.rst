@@ -48,10 +48,11 @@ east. All other pins stay where they are.
 ----------------------------------
 
 A beat is transferred at a rising edge of clk_pix where ``pixel_valid`` and
-``pixel_ready`` are both high. The source may hold ``pixel_valid`` high and
-change nothing until the transfer. A pixel beat (``pixel_cfg`` low) carries
-four 16-bit unsigned pixels, the leftmost in bits 15:0. ``pixel_last`` marks
-the 32nd and last beat of a line. A configuration beat (``pixel_cfg`` high)
+``pixel_ready`` are both high. Only the values at the transfer edge count,
+so the source may also lower ``pixel_valid`` or change the beat before the
+transfer. A pixel beat (``pixel_cfg`` low) carries four 16-bit unsigned
+pixels, the leftmost in bits 15:0. ``pixel_last`` marks the 32nd and last
+beat of a line. A configuration beat (``pixel_cfg`` high)
 carries a write, with the register address in bits 7:0 and the value in bits
 63:32. Bits 31:8 and ``pixel_last`` are ignored. A configuration beat may come
 between any two pixel beats.
@@ -115,10 +116,11 @@ The status record body follows every valid tile's defect records.
 Bits     Name       Meaning
 =======  =========  =====================================================
 45:36    hits       hit count of the tile, 0 to 576
-35:20    threshold  the column's threshold after stepping (section 5.1 of
-                    the specification)
-19:4     drops      records dropped since the last status record sent,
-                    saturating at 65,535
+35:20    threshold  the threshold that the tile's own step gives (section
+                    5.1 of the specification), also where a written
+                    threshold replaces that step for the next tile
+19:4     drops      records dropped since the previous status record was
+                    accepted into the queue, saturating at 65,535
 3        overflow   a hit of the tile found no free cluster label
 2        clamp_max  the step was limited by ``THR_MAX`` (section 5.1 of
                     the specification)

@@ -111,10 +111,10 @@ and every mask gain to unity (32768). ``pixel_ready`` stays low until the pass
 has finished and the request has reached the pixel domain.
 
 The pixel side keeps a mid-line flag, which is set when a pixel beat without
-``pixel_last`` is accepted and cleared by a beat with ``pixel_last`` or by a
-pixel reset. If the flag is set when ``pixel_ready`` rises after a core reset,
-the pixel beats up to and including the next one with ``pixel_last`` are
-accepted and discarded, and the new swath starts at line 0 with the beat
+``pixel_last`` is accepted and cleared by a pixel beat with ``pixel_last`` or
+by a pixel reset. If the flag is set when ``pixel_ready`` rises after a core
+reset, the pixel beats up to and including the next one with ``pixel_last``
+are accepted and discarded, and the new swath starts at line 0 with the beat
 after it. Configuration beats are kept during this discard. Without the flag
 the first pixel beat after release is pixel 0 of line 0.
 
@@ -127,11 +127,12 @@ cycles later at all times, during a core reset as well.
 A pixel reset keeps the active configuration, the stepped thresholds, the
 learned averages and the mask. It discards every beat in the FIFO and every
 configuration write that is not yet active (section 7.3). It ends the
-current swath: the tile row in progress, whose first tile has started and
-whose last tile has not, is read to its end, and the tiles already in the
-pipeline are completed and reported as usual. After that the line and
-tile-row counts return to 0 and the next swath starts at line 0. ``pixel_ready``
-stays low until then and until the request has been released in both domains.
+current swath once the tile row in progress, whose first tile has started and
+whose last tile has not, has been read from the strip buffer. The line and
+tile-row counts then return to 0, the next swath starts at line 0, and
+``pixel_ready`` rises once the request has been released in both domains. The
+tiles already in the pipeline are completed and reported as usual, ahead of
+the new swath's records.
 A tile row that has not started when the reset arrives is never processed.
 
 2.6 First cycle after release
@@ -391,7 +392,8 @@ A hit that joined no cluster has no label and is not a labelled neighbour.
 At the end of the tile each root gives one defect record, in increasing
 label order, which is the raster order of each cluster's first pixel.
 Clusters end at the window's edge, so a defect across two tiles gives one
-record in each. The status record of the tile follows its defect records.
+record in each. The status record of the tile follows its defect records,
+and every record of a tile is queued before any record of the next tile.
 
 5.3 Residual readout
 --------------------
