@@ -127,8 +127,12 @@ cycles later at all times, during a core reset as well.
 A pixel reset keeps the active configuration, the stepped thresholds, the
 learned averages and the mask. It discards every beat in the FIFO and every
 configuration write that is not yet active (section 7.3). It ends the
-current swath once the tile row in progress, whose first tile has started and
-whose last tile has not, has been read from the strip buffer. The line and
+current swath at the end of the tile period in which the last tile of the row
+in progress, whose first tile has started and whose last tile has not, is read
+from the strip buffer. With no row in progress the swath ends at the end of
+the current period, or at once during the initialization pass after a core
+reset. A request whose pix_req (core) rises after the tile choice at cycle
+2044 (section 9.1) counts as arriving in the next period. The line and
 tile-row counts then return to 0, the next swath starts at line 0, and
 ``pixel_ready`` rises once the request has been released in both domains. The
 tiles already in the pipeline are completed and reported as usual, ahead of
